@@ -6,7 +6,7 @@
 package fhc_pkg;
 
   // Sizing
-  localparam int TRACKER_DEPTH     = 8;
+  localparam int TRACKER_DEPTH     = 16;
   localparam int RESULT_QUEUE_DEPTH = 8;
   localparam int SLICE_SCAN_CHAINS = 24;
   localparam int CORE_SCAN_CHAINS  = 36;
