@@ -1,0 +1,26 @@
+# ============================================================================
+# tools.mk
+# Commands of the installed synthesis, layout, simulation and proof tools
+# ============================================================================
+
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# $(call run_synth,LEVEL,FILELIST,SDC,OUTDIR,BLOCKS,LOG)
+run_synth = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(6) 2>&1
+
+# $(call run_pnr,SCRIPT,LOG)
+run_pnr = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call run_sim,FILELIST,TOP,SEED,PLUSARGS,LOG)
+run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+
+# $(call run_ref,LEVEL,FILELIST,OUT,BLOCKS,LOG)
+run_ref = $(SYNTH) ref --top $(1) $(addprefix --blackbox ,$(4)) -o $(3) -f $(2) > $(5) 2>&1
+
+# $(call run_equiv,JOB,LOG)
+run_equiv = $(EQUIV) --config $(1) > $(2) 2>&1
