@@ -217,13 +217,14 @@ Commands take effect in the order in which the fill port accepted them.
 5.3 Handle misses and the tracker
 ---------------------------------
 
-Each slice has ``TRACKER_DEPTH`` tracker entries (8). A lookup that misses takes
+Each slice has ``TRACKER_DEPTH`` tracker entries (16). A lookup that misses takes
 an entry and parks there. The first lookup of a fingerprint that has no entry in
 the miss or held state sends one handle miss notice with the fingerprint; a
 lookup whose fingerprint already has such an entry waits on it and sends none.
 HANDLE_FILL or HANDLE_STALE of the fingerprint releases every entry of it, and
 each parked lookup is answered, in any order, with the fill's data or with
-STALE. A released lookup of a HANDLE_FILL goes through the permission check as a
+STALE. A notice whose entry is released before the notice has left the slice is
+not sent. A released lookup of a HANDLE_FILL goes through the permission check as a
 hit would.
 
 A slice stops taking lookups while its free entries, less the lookups that it
@@ -268,7 +269,14 @@ double-bit error. A double-bit error in a data word answers ECC, is counted, and
 queues an internal HANDLE_INVALIDATE of the fingerprint, so that the next lookup
 misses and is refilled. Each slice holds one internal operation at a time; one
 found while another is pending is not queued and is found again at the next
-access.
+access. A single-bit error in a permission entry or a handle data word is
+corrected in the response but not written back.
+
+Each access counts at most one event of each kind, however many ways show
+errors. Permission errors are counted only for lookups whose handle status is
+OK. A double-bit error in a permission entry of another key makes that way
+count as invalid and queues an internal clear of it, written only if the word
+still has the error.
 
 6 Permission cache
 ==================
@@ -320,7 +328,9 @@ A permission miss answers PERM_MISS and sends a permission miss notice with the
 key, unless a notice for that key is already outstanding. The block keeps a
 table of four outstanding keys; PERM_FILL or PERM_INVALIDATE of a key clears its
 row. A miss whose key is not in the table and finds it full sends no notice, and
-the drop is counted (section 7). A permission miss never holds up responses.
+the drop is counted (section 7). A notice that finds the notice queue (8
+entries) full is dropped and counted too. A notice already queued is still
+sent after its row is cleared. A permission miss never holds up responses.
 
 7 Ring registers
 ================
@@ -348,6 +358,10 @@ Address Name            Access Contents
 8       PERM_ECC        R      corrected permission errors in 15:0, uncorrectable in 31:16
 9       NOTICE_DROP     R      dropped permission notices in 15:0
 ======= =============== ====== ============================================================
+
+STATUS bit 1 is set from a commit write until the handshake of that commit has
+closed and no commit is held. A held commit takes KEY0 to KEY3 as they stand
+when it starts.
 
 The counters saturate at 65,535, are cleared by the core reset and count all
 four slices together. Their ring copies follow the core's within 8 ``ring_clk``
@@ -393,10 +407,19 @@ Reset           Minimum length  Effect
                 cycles          serving with the key that it holds
 =============== =============== ==========================================================================
 
-No port accepts a transfer while the logic behind it is in reset: ``req_ready``,
-``fill_ready`` and ``rsp_valid`` and ``miss_valid`` are low during ``rst_n``, and
-ring writes and reads are ignored during ``ring_rst_n``. An access in the first
-cycle after a reset ends is handled normally, subject to section 3.4.
+No port accepts a transfer while the logic behind it is in reset. ``req_ready``,
+``fill_ready``, ``rsp_valid`` and ``miss_valid`` are gated by ``rst_n`` itself, so
+they fall as soon as it is asserted, and ``ring_rvalid`` likewise by
+``ring_rst_n``. Inside, each reset is released two cycles of its own clock after
+its port rises. The core then clears its SRAMs, so ``req_ready`` and
+``fill_ready`` stay low for at least 258 cycles after ``rst_n`` rises. Ring
+accesses in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises are
+ignored (a read in them returns no ``ring_rvalid``); an access in the third
+cycle is handled normally.
+
+A core without a key takes the committed key at once, with no drain or flush.
+If a ring reset ends a key change that has started, the core finishes its flush
+and keeps its old key.
 
 9 Slice ports (``fhc_slice``)
 =============================
