@@ -8,6 +8,7 @@ module fhc_hash_lane
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic [127:0]             key,
 
   input  logic                     in_valid,
@@ -26,6 +27,7 @@ module fhc_hash_lane
 );
 
   localparam int BUFFER_WORDS = MAX_HANDLE_BYTES / 8;
+  localparam int BUFFER_BEATS = (BUFFER_WORDS + 5) / 4;
   localparam int KEEP_COPIES  = 4;
 
   localparam logic [63:0] INIT_C0 = 64'h736f6d6570736575;
@@ -63,26 +65,52 @@ module fhc_hash_lane
   assign transfer = in_valid & in_ready;
 
   // Beat 0 carries words 0 and 1 in its upper half, beat b carries words
-  // 4b-2 to 4b+1. Words past the buffer belong to no legal handle.
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < BUFFER_WORDS; word++) begin
-      if (word < 2) begin
-        if (transfer & in_first) begin
-          buffer[word] <= in_data[128 + 64 * word +: 64];
-        end
-      end else begin
-        if (transfer & ~in_first & (receive_beat == 3'((word + 2) / 4))) begin
-          buffer[word] <= in_data[64 * ((word + 2) % 4) +: 64];
-        end
-      end
+  // 4b-2 to 4b+1. Words past the buffer belong to no legal handle. Each beat
+  // loads its own row through a clock gate.
+  logic [BUFFER_BEATS-1:0] row_clk;
+
+  for (genvar beat = 0; beat < BUFFER_BEATS; beat++) begin : g_row
+    logic row_load;
+
+    if (beat == 0) begin : g_first
+      assign row_load = transfer & in_first;
+    end else begin : g_later
+      assign row_load = transfer & ~in_first & (receive_beat == 3'(beat));
     end
+
+    fhc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (row_load),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk[beat])
+    );
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer & in_first) begin
-      next_context <= in_data[CONTEXT_WIDTH-1:0];
-      next_length  <= in_data[BEAT0_LENGTH_LSB +: 8];
+  // The rows take in_data as it comes from the ingest registers. Verilator
+  // can sample a testbench-driven input one cycle late in a gated flop, so a
+  // bench must drive the lane through registers as well.
+  for (genvar word = 0; word < BUFFER_WORDS; word++) begin : g_word
+    logic [63:0] stored_word;
+
+    always_ff @(posedge row_clk[(word + 2) / 4]) begin
+      stored_word <= in_data[64 * ((word + 2) % 4) +: 64];
     end
+
+    assign buffer[word] = stored_word;
+  end
+
+  logic next_clk;
+
+  fhc_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (transfer & in_first),
+    .test_enable (test_enable),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_context <= in_data[CONTEXT_WIDTH-1:0];
+    next_length  <= in_data[BEAT0_LENGTH_LSB +: 8];
   end
 
   always_ff @(posedge clk) begin
@@ -123,23 +151,15 @@ module fhc_hash_lane
 
   // An entry is taken with the request context when its hash starts and gets
   // its fingerprint in the cycle after the last half-round.
-  logic                     head_taken;
-  logic                     head_done;
-  logic [CONTEXT_WIDTH-1:0] head_context;
-  logic [63:0]              head_fingerprint;
-  logic                     tail_taken;
-  logic                     tail_done;
-  logic [CONTEXT_WIDTH-1:0] tail_context;
-  logic [63:0]              tail_fingerprint;
+  logic head_taken;
+  logic head_done;
+  logic tail_taken;
+  logic tail_done;
 
-  logic                     head_taken_next;
-  logic                     head_done_next;
-  logic [CONTEXT_WIDTH-1:0] head_context_next;
-  logic [63:0]              head_fingerprint_next;
-  logic                     tail_taken_next;
-  logic                     tail_done_next;
-  logic [CONTEXT_WIDTH-1:0] tail_context_next;
-  logic [63:0]              tail_fingerprint_next;
+  logic head_taken_next;
+  logic head_done_next;
+  logic tail_taken_next;
+  logic tail_done_next;
 
   logic        pop;
   logic        finish;
@@ -148,46 +168,36 @@ module fhc_hash_lane
   assign pop = head_done & out_ready;
 
   always_comb begin
-    head_taken_next       = head_taken;
-    head_done_next        = head_done;
-    head_context_next     = head_context;
-    head_fingerprint_next = head_fingerprint;
-    tail_taken_next       = tail_taken;
-    tail_done_next        = tail_done;
-    tail_context_next     = tail_context;
-    tail_fingerprint_next = tail_fingerprint;
+    head_taken_next = head_taken;
+    head_done_next  = head_done;
+    tail_taken_next = tail_taken;
+    tail_done_next  = tail_done;
 
     // Pop
     if (pop) begin
-      head_taken_next       = tail_taken;
-      head_done_next        = tail_done;
-      head_context_next     = tail_context;
-      head_fingerprint_next = tail_fingerprint;
-      tail_taken_next       = 1'b0;
-      tail_done_next        = 1'b0;
+      head_taken_next = tail_taken;
+      head_done_next  = tail_done;
+      tail_taken_next = 1'b0;
+      tail_done_next  = 1'b0;
     end
 
     // Fingerprint into the oldest entry that waits for one
     if (finish) begin
       if (head_taken_next & ~head_done_next) begin
-        head_done_next        = 1'b1;
-        head_fingerprint_next = fingerprint;
+        head_done_next = 1'b1;
       end else begin
-        tail_done_next        = 1'b1;
-        tail_fingerprint_next = fingerprint;
+        tail_done_next = 1'b1;
       end
     end
 
     // Entry for the hash that starts
     if (start) begin
       if (~head_taken_next) begin
-        head_taken_next   = 1'b1;
-        head_done_next    = 1'b0;
-        head_context_next = next_context;
+        head_taken_next = 1'b1;
+        head_done_next  = 1'b0;
       end else begin
-        tail_taken_next   = 1'b1;
-        tail_done_next    = 1'b0;
-        tail_context_next = next_context;
+        tail_taken_next = 1'b1;
+        tail_done_next  = 1'b0;
       end
     end
   end
@@ -206,16 +216,64 @@ module fhc_hash_lane
     end
   end
 
+  // Entries stay in their slots. Starts, finishes and pops each come in
+  // request order, so each walks the two slots with its own pointer.
+  logic start_slot;
+  logic finish_slot;
+  logic head_slot;
+
   always_ff @(posedge clk) begin
-    head_context     <= head_context_next;
-    head_fingerprint <= head_fingerprint_next;
-    tail_context     <= tail_context_next;
-    tail_fingerprint <= tail_fingerprint_next;
+    if (!rst_n) begin
+      start_slot  <= 1'b0;
+      finish_slot <= 1'b0;
+      head_slot   <= 1'b0;
+    end else begin
+      start_slot  <= start_slot ^ start;
+      finish_slot <= finish_slot ^ finish;
+      head_slot   <= head_slot ^ pop;
+    end
+  end
+
+  logic [CONTEXT_WIDTH-1:0] slot_context [2];
+  logic [63:0]              slot_fingerprint [2];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic                     context_clk;
+    logic                     fingerprint_clk;
+    logic [CONTEXT_WIDTH-1:0] stored_context;
+    logic [63:0]              stored_fingerprint;
+
+    fhc_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (start & (start_slot == 1'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (context_clk)
+    );
+
+    fhc_clock_gate u_fingerprint_gate (
+      .clk         (clk),
+      .enable      (finish & (finish_slot == 1'(slot))),
+      .test_enable (test_enable),
+      .gated_clk   (fingerprint_clk)
+    );
+
+    // The context is kept inverted, so that the QN outputs of next_context
+    // feed these flops without inverters.
+    always_ff @(posedge context_clk) begin
+      stored_context <= ~next_context;
+    end
+
+    always_ff @(posedge fingerprint_clk) begin
+      stored_fingerprint <= fingerprint;
+    end
+
+    assign slot_context[slot]     = stored_context;
+    assign slot_fingerprint[slot] = stored_fingerprint;
   end
 
   assign out_valid       = head_done;
-  assign out_fingerprint = head_fingerprint;
-  assign out_context     = head_context;
+  assign out_fingerprint = slot_fingerprint[head_slot];
+  assign out_context     = ~slot_context[head_slot];
 
   // ==========================================================================
   // Sequencer
@@ -290,12 +348,22 @@ module fhc_hash_lane
   always_ff @(posedge clk) begin
     half        <= half_next;
     second_flag <= {2{half_next[0]}};
-    if (start) begin
-      length         <= next_length;
-      words_less_one <= next_length[7:3];
-      final_half     <= {next_length[7:3], 1'b0} + 6'd2;
-      last_half      <= {next_length[7:3], 1'b0} + 6'd7;
-    end
+  end
+
+  logic start_clk;
+
+  fhc_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    length         <= next_length;
+    words_less_one <= next_length[7:3];
+    final_half     <= {next_length[7:3], 1'b0} + 6'd2;
+    last_half      <= {next_length[7:3], 1'b0} + 6'd7;
   end
 
   // ==========================================================================
@@ -326,11 +394,18 @@ module fhc_hash_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (message_next) begin
-      word_select    <= {load_select[BUFFER_WORDS-2:0], 1'b0};
-      word_remaining <= load_remaining - 9'd8;
-    end
+  logic message_clk;
+
+  fhc_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (message_next),
+    .test_enable (test_enable),
+    .gated_clk   (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    word_select    <= {load_select[BUFFER_WORDS-2:0], 1'b0};
+    word_remaining <= load_remaining - 9'd8;
   end
 
   // Bytes at or past the handle length read as 0, and the last word carries
@@ -360,10 +435,8 @@ module fhc_hash_lane
   end
 
   // v3 operand stays for both halves of a round, message_flag gates it
-  always_ff @(posedge clk) begin
-    if (message_next) begin
-      word_operand <= message_word ^ (start ? init_r3 : 64'd0);
-    end
+  always_ff @(posedge message_clk) begin
+    word_operand <= message_word ^ (start ? init_r3 : 64'd0);
   end
 
   // v0 operand, the key value at the start and word i-1 at half-round 2i

@@ -243,6 +243,7 @@ module fhc_top
   fhc_hash_lane u_lane0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .key             (key),
     .in_valid        (ingest_lane_valid[0]),
     .in_ready        (ingest_lane_ready[0]),
@@ -260,6 +261,7 @@ module fhc_top
   fhc_hash_lane u_lane1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .key             (key),
     .in_valid        (ingest_lane_valid[1]),
     .in_ready        (ingest_lane_ready[1]),
@@ -277,6 +279,7 @@ module fhc_top
   fhc_hash_lane u_lane2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .key             (key),
     .in_valid        (ingest_lane_valid[2]),
     .in_ready        (ingest_lane_ready[2]),
@@ -294,6 +297,7 @@ module fhc_top
   fhc_hash_lane u_lane3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_enable     (test_enable),
     .key             (key),
     .in_valid        (ingest_lane_valid[3]),
     .in_ready        (ingest_lane_ready[3]),
