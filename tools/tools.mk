@@ -19,8 +19,5 @@ run_pnr = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 # $(call run_sim,FILELIST,TOP,SEED,PLUSARGS,LOG)
 run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
 
-# $(call run_ref,LEVEL,FILELIST,OUT,BLOCKS,LOG)
-run_ref = $(SYNTH) ref --top $(1) $(addprefix --blackbox ,$(4)) -o $(3) -f $(2) > $(5) 2>&1
-
-# $(call run_equiv,JOB,LOG)
-run_equiv = $(EQUIV) --config $(1) > $(2) 2>&1
+# $(call run_equiv_level,LEVEL,FILELIST,NETLIST,WORKDIR)
+run_equiv_level = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS)
