@@ -93,11 +93,21 @@ module fhc_top
   assign unused_scan_in = ^scan_in[SLICE_SCAN_BASE-1:0];
 
   logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0] slice_scan_out;
+  logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0] slice_scan_in_stage_q;
+  logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0] slice_scan_out_stage_q;
 
   assign scan_out[SLICE_SCAN_BASE-1:0] = '0;
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_scan_out
-    assign scan_out[SLICE_SCAN_BASE + slice * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS] = slice_scan_out[slice];
+  // Slice chains pass a plain flop at each end, beside the east scan pins, so
+  // the run along the strip has a whole cycle. These flops stay off the top's
+  // own chains and add two to each slice chain.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_scan
+    always_ff @(posedge clk) begin
+      slice_scan_in_stage_q[slice] <= scan_in[SLICE_SCAN_BASE + slice * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS];
+      slice_scan_out_stage_q[slice] <= slice_scan_out[slice];
+    end
+
+    assign scan_out[SLICE_SCAN_BASE + slice * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS] = slice_scan_out_stage_q[slice];
   end
 
   // ==========================================================================
@@ -337,7 +347,7 @@ module fhc_top
     .rst_n                    (slice_rst_n_q[0]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
-    .scan_in                  (scan_in[SLICE_SCAN_BASE + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in                  (slice_scan_in_stage_q[0]),
     .scan_out                 (slice_scan_out[0]),
     .lookup_valid             (lookup_valid[0]),
     .lookup_ready             (lookup_ready[0]),
@@ -368,7 +378,7 @@ module fhc_top
     .rst_n                    (slice_rst_n_q[1]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
-    .scan_in                  (scan_in[SLICE_SCAN_BASE + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in                  (slice_scan_in_stage_q[1]),
     .scan_out                 (slice_scan_out[1]),
     .lookup_valid             (lookup_valid[1]),
     .lookup_ready             (lookup_ready[1]),
@@ -399,7 +409,7 @@ module fhc_top
     .rst_n                    (slice_rst_n_q[2]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
-    .scan_in                  (scan_in[SLICE_SCAN_BASE + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in                  (slice_scan_in_stage_q[2]),
     .scan_out                 (slice_scan_out[2]),
     .lookup_valid             (lookup_valid[2]),
     .lookup_ready             (lookup_ready[2]),
@@ -430,7 +440,7 @@ module fhc_top
     .rst_n                    (slice_rst_n_q[3]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
-    .scan_in                  (scan_in[SLICE_SCAN_BASE + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_in                  (slice_scan_in_stage_q[3]),
     .scan_out                 (slice_scan_out[3]),
     .lookup_valid             (lookup_valid[3]),
     .lookup_ready             (lookup_ready[3]),
