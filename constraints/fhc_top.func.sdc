@@ -1,0 +1,94 @@
+# ============================================================================
+# fhc_top.func.sdc
+# Top-level constraints, functional mode
+# ============================================================================
+# Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 888 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan and test inputs are held off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so they get 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+# The key, the handshakes and the counter snapshot cross through two-flop
+# synchronisers or are held stable by them, so each path is bounded to one
+# core period and has no hold check.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Both resets are asynchronous and enter through synchronisers; rst_n also
+# gates the west and north handshakes directly.
+set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 9000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ----------------------------------------------------------------------------
+# West edge: requests and responses
+# ----------------------------------------------------------------------------
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 355 [get_ports {req_valid req_data* req_last}]
+set_input_delay {*}$core_outside -min 0 [get_ports {req_valid req_data* req_last}]
+set_input_delay {*}$core_outside -max 355 [get_ports rsp_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports rsp_ready]
+set_output_delay {*}$core_outside -max 355 [get_ports {req_ready rsp_valid rsp_request_id* rsp_status* rsp_inode* rsp_export* rsp_extent* rsp_flags* rsp_uid* rsp_gid*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {req_ready rsp_valid rsp_request_id* rsp_status* rsp_inode* rsp_export* rsp_extent* rsp_flags* rsp_uid* rsp_gid*}]
+
+# ----------------------------------------------------------------------------
+# North edge: fill commands and miss notices
+# ----------------------------------------------------------------------------
+set_input_delay {*}$core_outside -max 445 [get_ports {fill_valid fill_command* fill_key* fill_data* miss_ready}]
+set_input_delay {*}$core_outside -min 0 [get_ports {fill_valid fill_command* fill_key* fill_data* miss_ready}]
+set_output_delay {*}$core_outside -max 445 [get_ports {fill_ready miss_valid miss_kind miss_key*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {fill_ready miss_valid miss_kind miss_key*}]
+
+# ----------------------------------------------------------------------------
+# North edge: ring registers
+# ----------------------------------------------------------------------------
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_valid ring_write ring_address* ring_wdata*}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_valid ring_write ring_address* ring_wdata*}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_rvalid ring_rdata*}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_rvalid ring_rdata*}]
+
+# ----------------------------------------------------------------------------
+# East edge: scan
+# ----------------------------------------------------------------------------
+set_input_delay {*}$core_outside -max 355 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$core_outside -max 355 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
