@@ -1,0 +1,173 @@
+# ============================================================================
+# 3_3_spares.tcl
+# Spare cell clusters within reach of every logic cell
+# ============================================================================
+
+source [file join [file dirname [info script]] platform.tcl]
+source $flow_dir/$level.tcl
+load_stage 3_2_scan_chains
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------------
+# Logic cells
+# ----------------------------------------------------------------------------
+set logic {}
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_master} { continue }
+    lappend logic $inst
+    set logic_area [expr {$logic_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Cluster sites
+# ----------------------------------------------------------------------------
+# One cluster at the centre of the logic in each square of the grid, then
+# more where a cell is still out of reach. The placement reach is kept 2 um
+# short of the target for the moves of legalization.
+set reach  [ord::microns_to_dbu [expr {$spare_reach - 2.0}]]
+set square [expr {int($reach * 1.2)}]
+
+set members [dict create]
+foreach inst $logic {
+    lassign [center_of $inst] x y
+    dict lappend members "[expr {$x / $square}],[expr {$y / $square}]" $inst
+}
+
+set clusters {}
+foreach key [lsort -dictionary [dict keys $members]] {
+    set cells [dict get $members $key]
+    set sum_x 0
+    set sum_y 0
+    set wide 0
+    foreach inst $cells {
+        lassign [center_of $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+        foreach pattern $spare_wide_patterns {
+            if {[string match $pattern [$inst getName]]} { incr wide; break }
+        }
+    }
+    set n [llength $cells]
+    lappend clusters [list [expr {$sum_x / $n}] [expr {$sum_y / $n}] [expr {$wide * 4 >= $n}]]
+}
+
+proc out_of_reach {cells clusters reach} {
+    set far {}
+    foreach inst $cells {
+        lassign [center_of $inst] x y
+        set near 0
+        foreach cluster $clusters {
+            lassign $cluster cx cy
+            if {hypot($x - $cx, $y - $cy) <= $reach} { set near 1; break }
+        }
+        if {!$near} { lappend far $inst }
+    }
+    return $far
+}
+
+while {[llength [set far [out_of_reach $logic $clusters $reach]]] > 0} {
+    lassign [center_of [lindex $far 0]] x y
+    lappend clusters [list $x $y 0]
+}
+
+# ----------------------------------------------------------------------------
+# Cluster contents
+# ----------------------------------------------------------------------------
+proc area_of {masters} {
+    set area 0.0
+    foreach name $masters {
+        set master [[ord::get_db] findMaster $name]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Whole kits up to the area share, dealt out over the clusters
+set kit_area   [area_of $spare_kit]
+set flop_area  [expr {[llength $clusters] * [area_of $spare_flop]}]
+set total_kits [expr {max([llength $clusters], int(ceil(($spare_area_share * $logic_area - $flop_area) / $kit_area)))}]
+
+# ----------------------------------------------------------------------------
+# Creation and placement
+# ----------------------------------------------------------------------------
+# Inputs are tied low by the cluster's own tie cell, outputs stay open. Gates
+# are dont_touch. Flops are not, because the clock tree builder refuses a
+# dont_touch register.
+set row      [ord::microns_to_dbu $row_height]
+set width    [ord::microns_to_dbu 4.0]
+set low      [$db findMaster $tie_low]
+set number   0
+set spare_area 0.0
+set wide_clusters 0
+
+foreach cluster $clusters {
+    lassign $cluster cx cy wide
+    set prefix "spare_${number}"
+    set kits [expr {$total_kits / [llength $clusters] + ($number < $total_kits % [llength $clusters])}]
+    set masters {}
+    for {set k 0} {$k < $kits} {incr k} {
+        lappend masters {*}$spare_kit
+    }
+    if {$wide} {
+        lappend masters {*}$spare_wide_kit
+        incr wide_clusters
+    }
+    lappend masters $spare_flop
+
+    set tie [odb::dbInst_create $block $low "${prefix}_tie"]
+    set tie_net [odb::dbNet_create $block "${prefix}_low"]
+    [$tie findITerm L] connect $tie_net
+
+    set x [expr {$cx - $width / 2}]
+    set y $cy
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set x [expr {$x + [[$tie getMaster] getWidth]}]
+
+    set index 0
+    foreach name $masters {
+        set master [$db findMaster $name]
+        set inst [odb::dbInst_create $block $master "${prefix}_$index"]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+        }
+        if {$x + [$master getWidth] > $cx + $width / 2} {
+            set x [expr {$cx - $width / 2}]
+            set y [expr {$y + $row}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {![string match SDF* $name]} {
+            set_dont_touch [get_cells ${prefix}_$index]
+        }
+        incr index
+    }
+    set_dont_touch [get_cells ${prefix}_tie]
+    set_dont_touch [get_nets ${prefix}_low]
+    incr number
+}
+
+source $flow_dir/supplies.tcl
+
+set share [expr {100.0 * $spare_area / $logic_area}]
+set report [open $reports_dir/3_3_spares.rpt w]
+puts $report [format "clusters %d, kits %d, wide clusters %d" $number $total_kits $wide_clusters]
+puts $report [format "spare area %.1f um2, %.2f%% of %.1f um2 of logic" $spare_area $share $logic_area]
+close $report
+puts [format "spares: %d clusters, %d kits, %d with wide gates, %.1f um2 (%.2f%% of logic)" \
+    $number $total_kits $wide_clusters $spare_area $share]
+
+check_design 0
+save_stage 3_3_spares
+write_def $results_dir/3_3_spares.def

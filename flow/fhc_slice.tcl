@@ -1,0 +1,97 @@
+# ============================================================================
+# fhc_slice.tcl
+# Sizes and settings of the slice partition
+# ============================================================================
+
+set netlist              $results_dir/1_synth.v
+set block_lefs           {}
+set block_libs           {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core of 1944 sites by 622 rows (104.976 x 167.94 um), aspect 1.6:1. The
+# data SRAMs (84 um) stand on the south edge, the tag SRAMs (42 um) on them,
+# which leaves a 40 um logic band along the north port edge.
+set core_sites           1944
+set core_rows            622
+set core_margin          1.08
+
+# Four columns of SRAMs, one per way, tag above data. Columns 0 and 2 are
+# mirrored so that each pair faces one shared pin channel.
+set tag_master           fakeram_256x64
+set data_master          fakeram_256x128
+set tag_pattern          *u_tag_sram*
+set data_pattern         *u_data_sram*
+set way_gap              0.0
+set sram_halo            2.0
+
+set clock_port           clk
+set pin_layer            M5
+set scan_pin_stretch     12.0
+
+set signal_layers        M2-M6
+set clock_layers         M4-M6
+
+# Pin sides as {port pattern, edge, optional range along the edge in um}
+set pin_sides {
+    {*                   top}
+}
+set macro_orients {
+    {fakeram_256x64      R0 MY}
+    {fakeram_256x128     R0 MY}
+}
+set pin_channel_min      10.0
+
+# Above 62% the channel mouths overflow in global routing.
+set utilization_target   0.54
+set utilization_max      0.62
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Straps as {layer width spacing pitch offset}. M5 of 0.216 um at 2.7 um
+# keeps the static drop near 1.3% against the slice's share of 1.5%.
+set pdn_pin_layers       {M6}
+set pdn_straps {
+    {M5  0.216  0.072  2.70  0.300}
+    {M6  0.288  0.096  5.40  0.513}
+}
+set pdn_connects         {{M1 M2} {M2 M5} {M5 M6}}
+set sram_straps          {M5 0.120 0.072 2.70 1.35}
+
+# Macro power in W, as the specification assigns it
+set supply_voltage       0.63
+set macro_power          {fakeram_256x64 0.003 fakeram_256x128 0.005}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set tap_distance         25
+set place_density        0.62
+set setup_margin         0.0
+set routing_adjustment   0.25
+set write_block_views    1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_max_length      256
+set scan_domains         {{clk SLICE_SCAN_CHAINS}}
+set synchronizer_pattern *stage1_q*
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# ASAP7 has no mux cell, so AO22 with an inverter stands in for one.
+set spare_area_share     0.02
+set spare_reach          20.0
+set spare_kit {
+    NAND2x1_ASAP7_75t_R  NAND3x1_ASAP7_75t_R  NAND4xp75_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R   NOR3x1_ASAP7_75t_R   NOR4xp75_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R  AOI22x1_ASAP7_75t_R  AO22x1_ASAP7_75t_R
+    XOR2x1_ASAP7_75t_R   INVx2_ASAP7_75t_R
+}
+set spare_flop           SDFHx1_ASAP7_75t_R
+set spare_wide_patterns  {}
+set spare_wide_kit       {}

@@ -1,0 +1,122 @@
+# ============================================================================
+# fhc_top.tcl
+# Sizes and settings of the top level
+# ============================================================================
+
+set netlist              $results_dir/1_synth.v
+set slice_views          [file join [file dirname $results_dir] fhc_slice views]
+set block_lefs           [list $slice_views/fhc_slice.lef]
+set block_libs           [list $slice_views/fhc_slice_slow.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Four slices in a row along the south and the strip of top logic above. The
+# permission SRAMs stand in a column west of slice 0, which keeps the strip
+# free of macros for the buses along it. Core of 8733 sites by 808 rows
+# (471.582 x 218.16 um): a 31 um column, four slices 4 um apart and a strip
+# 46 um deep above the slices' halo.
+set core_sites           8733
+set core_rows            808
+set core_margin          1.08
+
+set block_master         fhc_slice
+set block_pattern        u_slice*
+set slice_gap            4.0
+set column_width         31.0
+
+# The SRAMs are mirrored so that their pins face east into the channel
+# between the column and slice 0, which holds the permission cache.
+set perm_master          fakeram_256x64
+set perm_pattern         *u_permission_cache*
+set sram_halo            2.0
+
+set clock_port           clk
+set pin_layer            M5
+set west_ports           {req_* rsp_*}
+set north_ports          {fill_* miss_* ring_* clk rst_n}
+set east_ports           {scan_* test_mode}
+
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+
+# Pin sides as {port pattern, edge, optional range along the edge in um}
+set pin_sides {
+    {req_*               left   173.0 220.4}
+    {rsp_*               left   173.0 220.4}
+    {fill_*              top}
+    {miss_*              top}
+    {ring_*              top}
+    {clk                 top}
+    {rst_n               top}
+    {scan_*              right  173.0 220.4}
+    {test_mode           right  173.0 220.4}
+}
+set macro_orients {
+    {fhc_slice           R0}
+    {fakeram_256x64      MY}
+}
+set pin_channel_min      10.0
+set channel_max          12.0
+
+set utilization_target   0.52
+set utilization_max      0.62
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Straps as {layer width spacing pitch offset}. M7 runs over the slices and
+# joins their M6 straps.
+set pdn_pin_layers       {M7}
+set pdn_straps {
+    {M5  0.120  0.072  2.70  0.300}
+    {M6  0.288  0.096  5.40  0.513}
+    {M7  0.544  0.096  5.40  2.000}
+}
+
+# Connections as {lower upper cut pitch}. V6 cuts at the default pitch stand
+# closer than the deck allows, so M6 to M7 gets a pitch of 78 nm.
+set pdn_connects         {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}}
+set block_connect        {M6 M7 0.078}
+set sram_straps          {M5 0.120 0.072 2.70 1.35}
+
+# Macro power in W. A slice draws 46 mW by its own estimate at placement,
+# SRAMs included.
+set supply_voltage       0.63
+set macro_power          {fakeram_256x64 0.003 fhc_slice 0.046}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set tap_distance         25
+set place_density        0.62
+set setup_margin         0.0
+set routing_adjustment   0.25
+set write_block_views    0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_max_length      256
+set scan_domains         {{clk CORE_SCAN_CHAINS} {ring_clk RING_SCAN_CHAINS}}
+set synchronizer_pattern *stage1_q*
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Clusters on the response path also carry wide NOR and NAND gates, so that a
+# 32-bit zero detect fits in one metal change.
+set spare_area_share     0.02
+set spare_reach          20.0
+set spare_kit {
+    NAND2x1_ASAP7_75t_R  NAND3x1_ASAP7_75t_R  NAND4xp75_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R   NOR3x1_ASAP7_75t_R   NOR4xp75_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R  AOI22x1_ASAP7_75t_R  AO22x1_ASAP7_75t_R
+    XOR2x1_ASAP7_75t_R   INVx2_ASAP7_75t_R
+}
+set spare_flop           SDFHx1_ASAP7_75t_R
+set spare_wide_patterns  {*u_response_queue* *u_permission_cache*}
+set spare_wide_kit {
+    NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R
+    NAND4xp75_ASAP7_75t_R NAND4xp75_ASAP7_75t_R NAND4xp75_ASAP7_75t_R NAND4xp75_ASAP7_75t_R
+}

@@ -1,0 +1,88 @@
+# ============================================================================
+# stages.mk
+# Placement stages of the slice and the top
+# ============================================================================
+
+BUILD        ?= build
+THREADS      ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+
+SDC_fhc_slice ?= constraints/fhc_slice.func.sdc
+SDC_fhc_top   ?= constraints/fhc_top.func.sdc
+
+FLOW_COMMON := flow/platform.tcl flow/checks.tcl flow/supplies.tcl
+
+# A stage reruns when the content of its inputs changes, never on a new date
+# alone: its database depends on a stamp that is rewritten only then.
+content_stamp ?= scripts/content_stamp.sh
+
+# ----------------------------------------------------------------------------
+# Stage rule: $(1) level, $(2) stage, $(3) input of the stage
+# ----------------------------------------------------------------------------
+define place_stage
+$(BUILD)/$(1)/$(2).stamp: $(3) flow/$(2).tcl $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1)) FORCE
+	@$(content_stamp) $$@ $(3) flow/$(2).tcl $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$$(call run_pnr,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log) || \
+	    { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# Inputs that every stage of a level reads besides its own database
+LEVEL_INPUTS_fhc_slice = flow/fhc_slice.tcl flow/fhc_slice_floorplan.tcl $(SDC_fhc_slice) \
+                         rtl/common/fhc_pkg.sv
+LEVEL_INPUTS_fhc_top   = flow/fhc_top.tcl flow/fhc_top_floorplan.tcl $(SDC_fhc_top) \
+                         rtl/common/fhc_pkg.sv \
+                         $(BUILD)/fhc_slice/views/fhc_slice.lef $(BUILD)/fhc_slice/views/fhc_slice_slow.lib
+
+CHECK_LEFS_fhc_top := --lef $(BUILD)/fhc_slice/views/fhc_slice.lef
+
+define place_level
+$(call place_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/1_synth.v)
+$(call place_stage,$(1),2_2_scan_replace,$(BUILD)/$(1)/2_1_floorplan.odb)
+$(call place_stage,$(1),2_3_power_grid,$(BUILD)/$(1)/2_2_scan_replace.odb)
+$(call place_stage,$(1),3_1_global_place,$(BUILD)/$(1)/2_3_power_grid.odb)
+$(call place_stage,$(1),3_2_scan_chains,$(BUILD)/$(1)/3_1_global_place.odb)
+$(call place_stage,$(1),3_3_spares,$(BUILD)/$(1)/3_2_scan_chains.odb)
+$(call place_stage,$(1),3_4_detail_place,$(BUILD)/$(1)/3_3_spares.odb)
+
+$(BUILD)/$(1)/3_3_spares.def: $(BUILD)/$(1)/3_3_spares.odb
+$(BUILD)/$(1)/3_4_detail_place.def: $(BUILD)/$(1)/3_4_detail_place.odb
+
+$(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/3_4_detail_place.def flow/picture.tcl
+	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF_FILE=$$< PNG_FILE=$$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+.PHONY: $(1)-floorplan $(1)-global_place $(1)-place
+$(1)-floorplan: $(BUILD)/$(1)/2_3_power_grid.odb
+$(1)-global_place: $(BUILD)/$(1)/3_3_spares.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/3_3_spares.def \
+	    --platform $(PLATFORM_DIR) $$(CHECK_LEFS_$(1)) --report $(BUILD)/$(1)/reports/3_3_check_floorplan.rpt
+$(1)-place: $(BUILD)/$(1)/3_4_detail_place.odb $(BUILD)/$(1)/$(1)_placed.png
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/3_4_detail_place.def \
+	    --platform $(PLATFORM_DIR) $$(CHECK_LEFS_$(1)) --report $(BUILD)/$(1)/reports/3_4_check_floorplan.rpt
+endef
+
+$(eval $(call place_level,fhc_slice))
+$(eval $(call place_level,fhc_top))
+
+# The top reads the slice as a block, abstracted after the slice's placement.
+$(BUILD)/fhc_slice/views/fhc_slice.lef $(BUILD)/fhc_slice/views/fhc_slice_slow.lib: \
+    $(BUILD)/fhc_slice/3_4_detail_place.odb
+
+.PHONY: place check_floorplan_case FORCE
+place: fhc_slice-place fhc_top-place
+
+# The check must reject its bad case.
+check_floorplan_case:
+	! $(PYTHON) scripts/check_floorplan.py --level fhc_slice --def tests/cases/check_floorplan_bad.def \
+	    --platform $(PLATFORM_DIR)
+
+FORCE:

@@ -1,0 +1,8 @@
+# ============================================================================
+# supplies.tcl
+# Supply connections of every instance
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
