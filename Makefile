@@ -1,0 +1,86 @@
+# ============================================================================
+# Makefile
+# Builds, checks and signs off both levels of Nules-FHC
+# ============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+LEVELS  := fhc_slice fhc_top
+BUILD   := build
+STAMPS  := $(BUILD)/stamps
+PYTHON  ?= python3
+
+include tools/tools.mk
+
+.SECONDARY:
+.PHONY: all synth test ci bench early model clean-level FORCE
+all: synth
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+design_list = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json $(2))
+
+SLICE_RTL := $(call design_list,fhc_slice,rtl)
+TOP_RTL   := $(call design_list,fhc_top,rtl)
+
+# Hardened blocks that the top keeps as instances, with their slow view once built
+SLICE_VIEW     := $(BUILD)/fhc_slice/views/fhc_slice_slow.lib
+BLOCKS_fhc_slice :=
+BLOCKS_fhc_top   := fhc_slice$(if $(wildcard $(SLICE_VIEW)),=$(SLICE_VIEW))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes: each stage
+# depends on a stamp that is rewritten only then.
+$(STAMPS)/%.synth: FORCE
+	@scripts/content_stamp.sh $@ $(call design_list,$*,rtl) constraints/$*.func.sdc tools/synth.tcl designs/$*.json $(wildcard $(SLICE_VIEW))
+
+$(BUILD)/%/1_synth.v: $(STAMPS)/%.synth
+	@mkdir -p $(BUILD)/$*/logs
+	@$(PYTHON) scripts/design_files.py designs/$*.json rtl > $(BUILD)/$*/rtl.f
+	$(call run_synth,$*,$(BUILD)/$*/rtl.f,constraints/$*.func.sdc,$(BUILD)/$*,$(BLOCKS_$*),$(BUILD)/$*/logs/1_synth.log)
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+-include flow/stages.mk
+
+# ----------------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -C model model
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Checks run on every landing
+# ----------------------------------------------------------------------------
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+.PHONY: bench-fhc_slice bench-fhc_top early-fhc_slice early-fhc_top equiv-fhc_slice model-test
+
+bench-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION)
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# The last netlist of the slice's flow through global placement, scan and
+# spares included, against the RTL.
+equiv-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
+	$(call run_equiv_level,fhc_slice,$(BUILD)/fhc_slice/rtl.f,$(BUILD)/fhc_slice/3_3_spares.v,$(BUILD)/fhc_slice/equiv)
+
+early-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
+	signoff run signoff/fhc_slice.toml --early $(BUILD)/fhc_slice/3_3_spares.def
+
+early-fhc_top: $(BUILD)/fhc_top/1_synth.v
+	signoff run signoff/fhc_top.toml --early $(BUILD)/fhc_top/1_synth.v
+
+ci: model-test check_floorplan_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
+
+test: ci

@@ -1,0 +1,51 @@
+# ============================================================================
+# fhc_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/fhc_top.limits.toml"
+design  = "designs/fhc_top.json"
+
+[files]
+synth = "build/fhc_top/1_synth.v"
+def   = "build/fhc_top/6_final.def"
+gds   = "build/fhc_top/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fhc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fhc_top.shift.sdc"]
+
+# Hardened slice, four copies
+[[macro]]
+name = "fhc_slice"
+lef  = "build/fhc_slice/views/fhc_slice.lef"
+gds  = "build/fhc_slice/6_final.gds"
+lib  = { slow = "build/fhc_slice/views/fhc_slice_slow.lib", typical = "build/fhc_slice/views/fhc_slice_typical.lib", fast = "build/fhc_slice/views/fhc_slice_fast.lib" }
+
+# Memories
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fhc_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fhc_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous and enter through reset synchronisers"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after the floorplan and chains are stitched after global placement"
