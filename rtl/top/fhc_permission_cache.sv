@@ -93,14 +93,11 @@ module fhc_permission_cache
   // Update holding register
   // ==========================================================================
 
-  // The way word is built and its check bits computed here, so that the
-  // write in the pipeline only selects between this word and zero.
   logic                        update_in_valid_q;
   logic [2:0]                  update_in_command_q;
   logic [31:0]                 update_in_key_q;
   logic [PERM_ENTRY_WIDTH-1:0] update_in_entry_q;
   logic [CODE_WIDTH-1:0]       update_in_code;
-  logic [CHECK_WIDTH-1:0]      update_in_check;
   logic                        update_take;
   logic                        update_issue;
   logic                        update_in_valid_next;
@@ -117,14 +114,6 @@ module fhc_permission_cache
   end
 
   assign update_in_code = {5'd0, update_in_entry_q, 1'b1, update_in_key_q};
-
-  fhc_secded_encoder #(
-    .DATA_WIDTH  (CODE_WIDTH),
-    .CHECK_WIDTH (CHECK_WIDTH)
-  ) u_update_encoder (
-    .data  (update_in_code),
-    .check (update_in_check)
-  );
 
   // ==========================================================================
   // Slot scheduling
@@ -195,7 +184,7 @@ module fhc_permission_cache
   request_fields_t          s0_fields_q;
   logic [DATA_WIDTH-1:0]    s0_data_q;
   logic [2:0]               s0_command_q;
-  logic [WORD_WIDTH-1:0]    s0_word_q;
+  logic [CODE_WIDTH-1:0]    s0_code_q;
   logic                     s0_way_q;
   logic [31:0]              lookup_key;
   logic [7:0]               s0_set_next;
@@ -247,7 +236,7 @@ module fhc_permission_cache
       s0_read_q      <= 1'b1;
       s0_key_q       <= update_in_key_q;
       s0_command_q   <= update_in_command_q;
-      s0_word_q      <= {update_in_check, update_in_code};
+      s0_code_q      <= update_in_code;
     end
   end
 
@@ -266,6 +255,17 @@ module fhc_permission_cache
   logic [2:0]               s1_command_q;
   logic [WORD_WIDTH-1:0]    s1_word_q;
   logic                     s1_way_q;
+  logic [CHECK_WIDTH-1:0]   s0_check;
+
+  // Check bits are computed between s0_code_q and s1_word_q, two plain
+  // registers, to keep the encoder out of the slot select in front of S0.
+  fhc_secded_encoder #(
+    .DATA_WIDTH  (CODE_WIDTH),
+    .CHECK_WIDTH (CHECK_WIDTH)
+  ) u_update_encoder (
+    .data  (s0_code_q),
+    .check (s0_check)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,7 +284,7 @@ module fhc_permission_cache
     s1_fields_q    <= s0_fields_q;
     s1_data_q      <= s0_data_q;
     s1_command_q   <= s0_command_q;
-    s1_word_q      <= s0_word_q;
+    s1_word_q      <= {s0_check, s0_code_q};
     s1_way_q       <= s0_way_q;
   end
 

@@ -21,14 +21,43 @@ module fhc_siphash_half_round (
   output logic [63:0] r3_next
 );
 
+  // Both adders are written out as Kogge-Stone trees. The adder that synthesis
+  // builds by itself is largely a ripple of full-adder cells, which missed the
+  // clock after placement.
+  function automatic logic [63:0] prefix_sum(input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] propagate_bits;
+    logic [63:0] group_generate;
+    logic [63:0] group_propagate;
+    logic [63:0] next_generate;
+    logic [63:0] next_propagate;
+
+    propagate_bits  = a ^ b;
+    group_generate  = a & b;
+    group_propagate = propagate_bits;
+
+    // Six prefix levels, span 1 to 32
+    for (int level = 0; level < 6; level++) begin
+      next_generate  = group_generate;
+      next_propagate = group_propagate;
+      for (int i = 1 << level; i < 64; i++) begin
+        next_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - (1 << level)]);
+        next_propagate[i] = group_propagate[i] & group_propagate[i - (1 << level)];
+      end
+      group_generate  = next_generate;
+      group_propagate = next_propagate;
+    end
+
+    return propagate_bits ^ {group_generate[62:0], 1'b0};
+  endfunction
+
   logic [63:0] sum_x;
   logic [63:0] sum_y;
   logic [63:0] r1_rotated;
   logic [63:0] r3_rotated;
 
   // Additions
-  assign sum_x = q + r1;
-  assign sum_y = p + r3;
+  assign sum_x = prefix_sum(q, r1);
+  assign sum_y = prefix_sum(p, r3);
 
   // Rotations, 13 and 16 in the first half, 17 and 21 in the second
   assign r1_rotated = second_r1 ? {r1[46:0], r1[63:47]} : {r1[50:0], r1[63:51]};

@@ -594,8 +594,44 @@ module fhc_top
   // Key, ring registers and counters
   // ==========================================================================
 
-  assign block_idle = ingest_idle & (&lane_idle) & dispatch_idle & (&slice_idle) & merge_idle & perm_idle
-                    & response_idle & fill_idle;
+  // Every idle flag is registered before the AND, so the slice flags cross the
+  // strip in a cycle of their own. All flags lag by the same cycle, so key
+  // control sees the same idle pattern one cycle later. A request taken in the
+  // first drain cycle shows as busy in the third delayed sample, which resets
+  // the count before it reaches four.
+  logic [LANES-1:0]  lane_idle_q;
+  logic [SLICES-1:0] slice_idle_q;
+  logic              ingest_idle_q;
+  logic              dispatch_idle_q;
+  logic              merge_idle_q;
+  logic              perm_idle_q;
+  logic              response_idle_q;
+  logic              fill_idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      lane_idle_q     <= '0;
+      slice_idle_q    <= '0;
+      ingest_idle_q   <= 1'b0;
+      dispatch_idle_q <= 1'b0;
+      merge_idle_q    <= 1'b0;
+      perm_idle_q     <= 1'b0;
+      response_idle_q <= 1'b0;
+      fill_idle_q     <= 1'b0;
+    end else begin
+      lane_idle_q     <= lane_idle;
+      slice_idle_q    <= slice_idle;
+      ingest_idle_q   <= ingest_idle;
+      dispatch_idle_q <= dispatch_idle;
+      merge_idle_q    <= merge_idle;
+      perm_idle_q     <= perm_idle;
+      response_idle_q <= response_idle;
+      fill_idle_q     <= fill_idle;
+    end
+  end
+
+  assign block_idle = ingest_idle_q & (&lane_idle_q) & dispatch_idle_q & (&slice_idle_q) & merge_idle_q
+                    & perm_idle_q & response_idle_q & fill_idle_q;
 
   fhc_key_control u_key_control (
     .clk                  (clk),
