@@ -252,8 +252,8 @@ counted by fingerprint bits 1:0.
 
 Lookups and updates of one slice pass one in-order pipeline. Each update is
 followed by two cycles in which the slice starts nothing. A HANDLE_FILL or
-HANDLE_STALE that releases entries holds the slice's update port until the last
-released lookup has left the slice. HANDLE_FLUSH, and the clear after reset,
+HANDLE_STALE holds the slice's update port until it has passed S3, and one that
+releases entries holds it until the last released lookup has left the slice. HANDLE_FLUSH, and the clear after reset,
 hold both of the slice's ports for 256 cycles.
 
 5.6 ECC
@@ -266,8 +266,9 @@ correction only if it still has a single-bit error. A double-bit error in a tag
 word makes that way count as invalid for the lookup, is counted, and queues an
 internal clear of the way, which again is written only if the word still has a
 double-bit error. A double-bit error in a data word answers ECC, is counted, and
-queues an internal HANDLE_INVALIDATE of the fingerprint, so that the next lookup
-misses and is refilled. Each slice holds one internal operation at a time; one
+queues an internal clear of the way that the lookup hit, so that the next lookup
+misses and is refilled. That clear is dropped if an update writes the way after
+the lookup read it, so a fill accepted before a later request is never undone. Each slice holds one internal operation at a time; one
 found while another is pending is not queued and is found again at the next
 access. A single-bit error in a permission entry or a handle data word is
 corrected in the response but not written back.
@@ -459,6 +460,13 @@ Port                       Dir   Width Description
 ``event_data_uncorrectable``out  1     one-cycle pulse per uncorrectable data error
 ``idle``                   out   1     no lookup, update, parked entry or result inside
 ========================== ===== ===== =====================================================
+
+``update_ready`` is a register that rises in the cycle after ``update_valid`` is
+first seen, when the slice can take the update, so an update takes at least two
+cycles at the port. A caller raises ``update_valid`` without waiting for
+``update_ready``. ``lookup_ready`` is high whenever the slice can take a
+lookup, whether or not one is offered, and is low for the 256-cycle clear after
+reset and after HANDLE_FLUSH.
 
 A lookup that hits without contention is captured at the port in cycle 0 and
 its result is valid at the port in cycle 6. The slice holds a result until

@@ -1,0 +1,175 @@
+..
+   ===========================================================================
+   design_review.rst
+   Review findings on the plan and their resolution
+   ===========================================================================
+
+===================
+Design review table
+===================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the plan
+later. Each finding that held is listed in the following table with its failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. Bench runs are named as ``LEVEL:run`` (the plusargs ``+test=run`` of
+that level's testbench). Model runs are those of ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A lookup one slot ahead of HANDLE_FILL of its missing fingerprint searched
+       the tracker before the fill released, so it parked for ever and leaked an
+       entry. Two lookups of one missing fingerprint one slot apart both sent a
+       notice.
+     - serious
+     - The tracker is matched, allocated and released in S3 on its live entries,
+       so the next operation sees the change. A fill overwrites the way that
+       already holds its fingerprint.
+     - slice pipeline model; ``fhc_slice:races``
+   * - R2
+     - With ready registered at both ends of the strip, four lookups reached a
+       slice with one free entry and three were lost.
+     - serious
+     - Ready is a slice register (free count net of lookups in flight) through a
+       compare, and the slice port is a plain valid/ready exchange.
+     - ``fhc_slice:tracker`` (ready falls exactly at the threshold, nothing lost)
+   * - R3
+     - A tag scrub needed a write in the cycle of a younger lookup's read on the
+       single-port macro, and a replayed lookup could loop on a stuck bit.
+     - serious
+     - No replay. Raw tag words are registered in S2 and corrected in S3; the
+       correction is written back by an internal scrub in an update slot, one at
+       a time.
+     - ``fhc_slice:ecc_tag`` (single, double and stuck bits)
+   * - R4
+     - One toggle handshake for the key broke under a reset of one domain: the
+       core copied a changing key, or never fetched one.
+     - serious
+     - Two four-phase handshakes (core fetch, ring commit) with the key held
+       stable; both sides reset to idle; the core refuses requests until it
+       holds a key.
+     - ``fhc_top:reset_handshake``, ``fhc_top:reset_core``, ``fhc_top:reset_ring``
+   * - R5
+     - One scan pair cannot carry over 10,000 flops in chains of 256.
+     - serious
+     - ``scan_in`` and ``scan_out`` are buses sized from the first synthesis, one
+       clock domain a chain, each slice's chains at its port edge.
+     - chain check of the placement check script; scan shift simulation
+   * - R6
+     - The planned top leaves about 23,500 um2 free for a few thousand um2 of
+       cells, 10 to 30% against the target of 52%.
+     - serious
+     - None that keeps every target. The figure is computed, three outlines are
+       tried at placement, and a miss stays listed with its best figure.
+     - top placement runs (``runs/``)
+   * - R7
+     - The top's registers alone fill its planned area.
+     - serious
+     - The top is sized from its first synthesis, with nothing padded or cut.
+     - first synthesis run record
+   * - R8
+     - West-port nets crossed the permission SRAMs placed beside the west pins.
+     - serious
+     - Request ingest and the response queue stand against the west pins, the
+       permission SRAMs east of them.
+     - top global route at placement
+   * - R9
+     - A hot missing handle fills the tracker and stalls its slice until the fill.
+     - moderate
+     - None: the depth is the number of parked requests, as required. The stall
+       and its recovery are specified and measured.
+     - ``fhc_slice:hot``, ``fhc_top:hot_handle``
+   * - R10
+     - After PERM_INVALIDATE every request of a client sent a notice and handle
+       notices waited behind them.
+     - moderate
+     - A table of four outstanding keys suppresses repeats; a notice that finds
+       it full is dropped and counted.
+     - ``fhc_top:permission``
+   * - R11
+     - The slice outline was sized from area before scan.
+     - moderate
+     - The outline is set from the first placement with scan, spares and taps.
+     - slice placement run record
+   * - R12
+     - The first A1 change needs a 32-bit zero detect, over 30 two-input gates.
+     - moderate
+     - Spare clusters along the top's response path carry four-input NAND and
+       NOR gates, bringing the change to about 13 gates.
+     - spare-mix check at placement
+   * - C1
+     - A second fill reached S3 while the first fill's parked lookups were still
+       leaving, one a cycle, and the tracker kept no fill data, so they could
+       return the second fill's data.
+     - serious
+     - The fill's data and status stay in a release register, released entries
+       stay occupied until they enter the result queue, and the slice takes no
+       update until the last has left. Released results enter the queue only in
+       slots not reserved for lookups in flight.
+     - slice pipeline model; ``fhc_slice:release``
+   * - C2
+     - A scrub carrying the corrected tag wrote it after an invalidate or a
+       replacing fill of that way, reviving a removed handle or putting an old
+       tag on new data.
+     - serious
+     - A scrub carries only set and way, reads the word again and writes its
+       correction only if it still has a single-bit error. The internal clear of
+       a double-bit error checks the same way.
+     - slice pipeline model; ``fhc_slice:ecc_tag``
+   * - C3
+     - A core reset during the ring's commit request, or a core that left reset
+       before the ring, locked the key handshake.
+     - serious
+     - After a reset, a partner's request that is already high is a new request,
+       and only a stale acknowledge is ignored until seen low.
+     - ``fhc_top:reset_handshake``
+   * - C4
+     - Three outstanding holds in one slice of A1 wait at the update port in
+       front of the fills that would release them.
+     - moderate
+     - Firmware may have at most two unreleased holds per slice on A1, counted
+       by fingerprint bits 1:0 (interface section 5.4).
+     - protocol message model (A1 configuration)
+   * - C5
+     - A double-bit error in a hot handle's data word answered ECC for ever, as
+       the hit refreshed its way.
+     - moderate
+     - The error also queues an internal HANDLE_INVALIDATE of the fingerprint,
+       so the next lookup misses and is refilled.
+     - ``fhc_slice:ecc_data``, ``fhc_top:ecc``
+   * - C6
+     - A key commit during traffic left old-key lookups parked with old-key
+       fingerprints, and firmware answered them STALE.
+     - moderate
+     - On a commit the core stops taking requests, drains every accepted
+       request, clears every tag and then loads the key (interface section 7.3).
+     - ``fhc_top:key_change``
+   * - M1
+     - Found by the pipeline model: a second HANDLE_FILL captured at the edge at
+       which the first did its S3 overwrote the single release register while the
+       first fill's parked lookups were still leaving.
+     - serious
+     - The update port also stays closed while a HANDLE_FILL or HANDLE_STALE is
+       in S0 to S2, at most one cycle per fill.
+     - pipeline model (``pipeline_drain``, and ``pipeline_overrun`` fails without
+       the guard); ``fhc_slice:release``
+   * - M2
+     - Found by the pipeline model: the internal invalidate queued after a
+       double-bit data error cleared a HANDLE_FILL of the same handle that
+       reached S3 in between, so a later request missed.
+     - moderate
+     - The internal clear names the set and way and is dropped if an update
+       writes that way after the lookup read it.
+     - pipeline model (``pipeline_ecc``, and ``pipeline_erase`` fails without
+       the guard); ``fhc_slice:ecc_data``
