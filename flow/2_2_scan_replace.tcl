@@ -26,9 +26,14 @@ set twins {
 
 set replaced 0
 set kept {}
+set plain 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(DFF[A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name -> base vt]} {
+        continue
+    }
+    if {[matches_any [$inst getName] $scan_stage_patterns]} {
+        incr plain
         continue
     }
     if {![dict exists $twins $base]} {
@@ -63,7 +68,7 @@ foreach inst [$block getInsts] {
     incr replaced
 }
 
-puts "scan replace: $replaced flops replaced, [llength $kept] kept"
+puts "scan replace: $replaced flops replaced, $plain kept plain by name, [llength $kept] kept"
 foreach entry $kept { puts "  not scanned: $entry" }
 
 # Supplies of the new cells

@@ -171,3 +171,4 @@ puts [format "spares: %d clusters, %d kits, %d with wide gates, %.1f um2 (%.2f%%
 check_design 0
 save_stage 3_3_spares
 write_def $results_dir/3_3_spares.def
+write_verilog $results_dir/3_3_spares.v

@@ -31,15 +31,6 @@ write_def $results_dir/3_4_detail_place.def
 write_verilog $results_dir/3_4_detail_place.v
 
 # ----------------------------------------------------------------------------
-# Views for the level above
-# ----------------------------------------------------------------------------
-if {$write_block_views} {
-    file mkdir $results_dir/views
-    write_abstract_lef -bloat_occupied_layers $results_dir/views/$level.lef
-    write_timing_model -library_name ${level}_slow $results_dir/views/${level}_slow.lib
-}
-
-# ----------------------------------------------------------------------------
 # Congestion estimate
 # ----------------------------------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment

@@ -69,16 +69,22 @@ set macro_power          {fakeram_256x64 0.003 fakeram_256x128 0.005}
 # ----------------------------------------------------------------------------
 set tap_distance         25
 set place_density        0.62
+set place_options        {-timing_driven}
 set setup_margin         0.0
 set routing_adjustment   0.25
-set write_block_views    1
+
+# Picture in um a pixel
+set picture_resolution   0.1
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_max_length      256
+# Each chain passes one stage flop of the top at each end, so 254 flops
+# here make 256 on the tester.
+set scan_max_length      254
 set scan_domains         {{clk SLICE_SCAN_CHAINS}}
 set synchronizer_pattern *stage1_q*
+set scan_stage_patterns  {}
 
 # ----------------------------------------------------------------------------
 # Spares

@@ -13,11 +13,12 @@ set block_libs           [list $slice_views/fhc_slice_slow.lib]
 # ----------------------------------------------------------------------------
 # Four slices in a row along the south and the strip of top logic above. The
 # permission SRAMs stand in a column west of slice 0, which keeps the strip
-# free of macros for the buses along it. Core of 8733 sites by 808 rows
-# (471.582 x 218.16 um): a 31 um column, four slices 4 um apart and a strip
-# 46 um deep above the slices' halo.
+# free of macros for the buses along it. Core of 8733 sites by 830 rows
+# (471.582 x 224.1 um): a 31 um column, four slices 4 um apart and a strip
+# 52 um deep above the slices' halo. A strip of 46 um left the horizontal
+# layers over the east slices short of tracks in global routing.
 set core_sites           8733
-set core_rows            808
+set core_rows            830
 set core_margin          1.08
 
 set block_master         fhc_slice
@@ -42,15 +43,15 @@ set clock_layers         M4-M7
 
 # Pin sides as {port pattern, edge, optional range along the edge in um}
 set pin_sides {
-    {req_*               left   173.0 220.4}
-    {rsp_*               left   173.0 220.4}
+    {req_*               left   173.0 226.3}
+    {rsp_*               left   173.0 226.3}
     {fill_*              top}
     {miss_*              top}
     {ring_*              top}
     {clk                 top}
     {rst_n               top}
-    {scan_*              right  173.0 220.4}
-    {test_mode           right  173.0 220.4}
+    {scan_*              right  173.0 226.3}
+    {test_mode           right  173.0 226.3}
 }
 set macro_orients {
     {fhc_slice           R0}
@@ -90,9 +91,12 @@ set macro_power          {fakeram_256x64 0.003 fhc_slice 0.046}
 # ----------------------------------------------------------------------------
 set tap_distance         25
 set place_density        0.62
+set place_options        {-timing_driven}
 set setup_margin         0.0
 set routing_adjustment   0.25
-set write_block_views    0
+
+# Picture in um a pixel
+set picture_resolution   0.15
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -100,6 +104,12 @@ set write_block_views    0
 set scan_max_length      256
 set scan_domains         {{clk CORE_SCAN_CHAINS} {ring_clk RING_SCAN_CHAINS}}
 set synchronizer_pattern *stage1_q*
+
+# The stage flops of the slice chains stay plain and off the top's chains,
+# because they are part of the slice chains. They are placed beside the
+# east scan pins, the inset below from the core edge.
+set scan_stage_patterns  {*slice_scan_in_stage_q* *slice_scan_out_stage_q*}
+set stage_flop_inset     3.0
 
 # ----------------------------------------------------------------------------
 # Spares

@@ -9,7 +9,7 @@ source $flow_dir/$level.tcl
 read_physical_libraries
 read_def $::env(DEF_FILE)
 
-# Cells and macros only, at 0.1 um a pixel, so that one row still shows.
+# Cells and macros only
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     lappend hidden -display_option [list Layers/$layer false]
@@ -17,4 +17,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 foreach kind {Signal Clock Power Ground} {
     lappend hidden -display_option [list Nets/$kind false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(PNG_FILE)
+save_image -resolution $picture_resolution {*}$hidden $::env(PNG_FILE)

@@ -89,6 +89,13 @@ proc instances_of {master pattern} {
     return [lsort -dictionary $found]
 }
 
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 proc save_stage {stage} {
     write_db $::results_dir/$stage.odb
 }

@@ -8,6 +8,7 @@ THREADS      ?= 4
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 PYTHON       ?= python3
 OPENROAD     ?= openroad
+CONVERT      ?= convert
 
 SDC_fhc_slice ?= constraints/fhc_slice.func.sdc
 SDC_fhc_top   ?= constraints/fhc_top.func.sdc
@@ -41,7 +42,12 @@ LEVEL_INPUTS_fhc_top   = flow/fhc_top.tcl flow/fhc_top_floorplan.tcl $(SDC_fhc_t
                          rtl/common/fhc_pkg.sv \
                          $(BUILD)/fhc_slice/views/fhc_slice.lef $(BUILD)/fhc_slice/views/fhc_slice_slow.lib
 
-CHECK_LEFS_fhc_top := --lef $(BUILD)/fhc_slice/views/fhc_slice.lef
+# Widths of the document pictures in pixels
+DOC_WIDTH_fhc_slice := 600
+DOC_WIDTH_fhc_top   := 1400
+
+CHECK_ARGS_fhc_top := --lef $(BUILD)/fhc_slice/views/fhc_slice.lef \
+                      --block-scan $(BUILD)/fhc_slice/reports/3_2_scan_chains.rpt
 
 define place_level
 $(call place_stage,$(1),2_1_floorplan,$(BUILD)/$(1)/1_synth.v)
@@ -52,7 +58,7 @@ $(call place_stage,$(1),3_2_scan_chains,$(BUILD)/$(1)/3_1_global_place.odb)
 $(call place_stage,$(1),3_3_spares,$(BUILD)/$(1)/3_2_scan_chains.odb)
 $(call place_stage,$(1),3_4_detail_place,$(BUILD)/$(1)/3_3_spares.odb)
 
-$(BUILD)/$(1)/3_3_spares.def: $(BUILD)/$(1)/3_3_spares.odb
+$(BUILD)/$(1)/3_3_spares.def $(BUILD)/$(1)/3_3_spares.v: $(BUILD)/$(1)/3_3_spares.odb
 $(BUILD)/$(1)/3_4_detail_place.def: $(BUILD)/$(1)/3_4_detail_place.odb
 
 $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/3_4_detail_place.def flow/picture.tcl
@@ -60,29 +66,58 @@ $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/3_4_detail_place.def flow/picture.t
 	DEF_FILE=$$< PNG_FILE=$$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 
+# Reduced palette copy for the documents
+doc/images/$(1)_placed.png: $(BUILD)/$(1)/$(1)_placed.png
+	@mkdir -p doc/images
+	$(CONVERT) $$< -resize $$(DOC_WIDTH_$(1))x -colors 64 PNG8:$$@
+
 .PHONY: $(1)-floorplan $(1)-global_place $(1)-place
 $(1)-floorplan: $(BUILD)/$(1)/2_3_power_grid.odb
-$(1)-global_place: $(BUILD)/$(1)/3_3_spares.odb
+$(1)-global_place: $(BUILD)/$(1)/3_3_spares.odb $(BUILD)/$(1)/3_3_spares.v
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/3_3_spares.def \
-	    --platform $(PLATFORM_DIR) $$(CHECK_LEFS_$(1)) --report $(BUILD)/$(1)/reports/3_3_check_floorplan.rpt
+	    --platform $(PLATFORM_DIR) $$(CHECK_ARGS_$(1)) --report $(BUILD)/$(1)/reports/3_3_check_floorplan.rpt
 $(1)-place: $(BUILD)/$(1)/3_4_detail_place.odb $(BUILD)/$(1)/$(1)_placed.png
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/3_4_detail_place.def \
-	    --platform $(PLATFORM_DIR) $$(CHECK_LEFS_$(1)) --report $(BUILD)/$(1)/reports/3_4_check_floorplan.rpt
+	    --platform $(PLATFORM_DIR) $$(CHECK_ARGS_$(1)) --report $(BUILD)/$(1)/reports/3_4_check_floorplan.rpt
 endef
 
 $(eval $(call place_level,fhc_slice))
 $(eval $(call place_level,fhc_top))
 
-# The top reads the slice as a block, abstracted after the slice's placement.
-$(BUILD)/fhc_slice/views/fhc_slice.lef $(BUILD)/fhc_slice/views/fhc_slice_slow.lib: \
-    $(BUILD)/fhc_slice/3_4_detail_place.odb
+# ----------------------------------------------------------------------------
+# Partition views: $(1) level, $(2) stage, $(3) folder
+# ----------------------------------------------------------------------------
+define block_views
+$(BUILD)/$(1)/$(3)/$(1)_slow.lib: $(BUILD)/$(1)/$(2).odb flow/block_views.tcl $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1))
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): views from $(2)"
+	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(2) VIEWS_DIR=$(BUILD)/$(1)/$(3) \
+	$$(call run_pnr,flow/block_views.tcl,$(BUILD)/$(1)/logs/$(3).log) || \
+	    { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
-.PHONY: place check_floorplan_case FORCE
+$(BUILD)/$(1)/$(3)/$(1).lef: $(BUILD)/$(1)/$(3)/$(1)_slow.lib
+endef
+
+# The top reads the slice as a block, abstracted after the slice's detailed
+# placement. The early views, from global placement, let the top's
+# constraints be judged before that.
+$(eval $(call block_views,fhc_slice,3_4_detail_place,views))
+$(eval $(call block_views,fhc_slice,3_3_spares,views_early))
+
+.PHONY: fhc_slice-views_early
+fhc_slice-views_early: $(BUILD)/fhc_slice/views_early/fhc_slice.lef $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib
+
+.PHONY: place doc_images check_floorplan_case FORCE
 place: fhc_slice-place fhc_top-place
+doc_images: doc/images/fhc_slice_placed.png doc/images/fhc_top_placed.png
 
-# The check must reject its bad case.
+# The check must reject its bad case, the chain of 255 flops among its faults.
 check_floorplan_case:
+	@mkdir -p $(BUILD)
 	! $(PYTHON) scripts/check_floorplan.py --level fhc_slice --def tests/cases/check_floorplan_bad.def \
-	    --platform $(PLATFORM_DIR)
+	    --platform $(PLATFORM_DIR) > $(BUILD)/check_floorplan_case.rpt
+	@cat $(BUILD)/check_floorplan_case.rpt
+	grep -q "^scan chains .*FAIL.*holds 255 flops" $(BUILD)/check_floorplan_case.rpt
 
 FORCE:

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import glob
 import math
 import os
@@ -156,7 +157,7 @@ class Report:
         self.failed += not passed
 
 
-def check(design, masters, settings, limits, report):
+def check(design, masters, settings, limits, report, block_chain=None):
     die = design["die"]
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + float(settings["row_height"]))
@@ -244,11 +245,11 @@ def check(design, masters, settings, limits, report):
     report.result("routing layers", passed, "pins and grid M%d, signals to M%d, supply pins %s, limit M%d" % (
         max(layers), signal_top, " ".join(supply_pins), top))
 
-    check_scan(design, masters, settings, report)
+    check_scan(design, masters, settings, report, block_chain)
     check_spares(cells, masters, settings, report)
 
 
-def check_scan(design, masters, settings, report):
+def connectivity(design, masters):
     loads, drivers = {}, {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
@@ -260,6 +261,12 @@ def check_scan(design, masters, settings, report):
             else:
                 loads.setdefault(net, []).append((inst, pin))
     net_of = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
+    return loads, drivers, net_of
+
+
+def check_scan(design, masters, settings, report, block_chain=None):
+    loads, drivers, net_of = connectivity(design, masters)
+    limit = int(settings["scan_max_length"])
 
     def clock_of(inst):
         net = net_of.get((inst, "CLK"))
@@ -292,7 +299,7 @@ def check_scan(design, masters, settings, report):
     ports = sorted((p for p in design["pins"] if p.startswith("scan_in[")),
                    key=lambda p: int(p[8:-1]))
     for port in ports:
-        net = next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None)
+        net = net_of.get(("PIN", port))
         members, stage = [], next_stage(net) if net else []
         while len(stage) == 1 and stage[0][0] != "PIN":
             members.append(stage[0][0])
@@ -305,7 +312,7 @@ def check_scan(design, masters, settings, report):
             faults.append("%s breaks after %d flops" % (port, len(members)))
         domains = {clock_of(m) for m in members}
         chains.append((port, len(members), domains))
-        if len(members) > int(settings["scan_max_length"]):
+        if len(members) > limit:
             faults.append("%s holds %d flops" % (port, len(members)))
         if len(domains) != 1 or None in domains:
             faults.append("%s has clocks %s" % (port, sorted(map(str, domains))))
@@ -321,9 +328,91 @@ def check_scan(design, masters, settings, report):
     for chain in chains:
         for domain in chain[2]:
             counts[domain] = counts.get(domain, 0) + 1
-    report.result("scan chains", not faults, "%d chains (%s), longest %d, %s" % (
+    report.result("scan chains", not faults, "%d chains (%s), longest %d (most %d), %s" % (
         len(chains), ", ".join("%s %d" % item for item in sorted(counts.items(), key=str)),
-        max((c[1] for c in chains), default=0), "; ".join(faults[:3]) or "one clock each"))
+        max((c[1] for c in chains), default=0), limit, "; ".join(faults[:3]) or "one clock each"))
+
+    patterns = [p for p in words(settings.get("scan_stage_patterns", "{}")) if isinstance(p, str)]
+    if patterns:
+        check_stage_flops(design, masters, settings, patterns, loads, net_of, block_chain, report)
+
+
+# A slice chain at the top runs from its scan_in port through one plain stage
+# flop into the slice, and from the slice's scan_out through another to the
+# scan_out port of the same index.
+def check_stage_flops(design, masters, settings, patterns, loads, net_of, block_chain, report):
+    components = design["components"]
+    stage_flops = {n for n in components if any(fnmatch.fnmatchcase(n, p) for p in patterns)}
+
+    def ends(net):
+        found, queue = [], [net]
+        while queue:
+            for inst, pin in loads.get(queue.pop(), []):
+                if inst != "PIN" and pin == "A" and BUFFERS.match(components[inst][0]):
+                    queue.append(net_of.get((inst, "Y")))
+                else:
+                    found.append((inst, pin))
+        return found
+
+    def output_of(inst):
+        outputs = masters[components[inst][0]]["outputs"]
+        return next((net_of[(inst, pin)] for pin in sorted(outputs) if (inst, pin) in net_of), None)
+
+    def distance(inst, port):
+        _, x, y, _ = components[inst]
+        px, py = design["pins"][port]["at"]
+        return abs(x - px) + abs(y - py)
+
+    faults, seen, farthest, chains = [], set(), 0.0, 0
+    for port in sorted((p for p in design["pins"] if p.startswith("scan_in[")), key=lambda p: int(p[8:-1])):
+        first = ends(net_of.get(("PIN", port)))
+        if not any(inst in stage_flops for inst, _ in first):
+            continue
+        index = port[len("scan_in"):]
+        out_port = "scan_out" + index
+        if len(first) != 1 or first[0][1] != "D":
+            faults.append("%s reaches %d loads" % (port, len(first)))
+            continue
+        entry = first[0][0]
+        block_pin = ends(output_of(entry))
+        if len(block_pin) != 1 or block_pin[0][0] == "PIN" or \
+                masters[components[block_pin[0][0]][0]]["class"] != "BLOCK":
+            faults.append("%s enters no block" % entry)
+            continue
+        block, pin = block_pin[0]
+        exit_ends = ends(net_of.get((block, pin.replace("scan_in", "scan_out"))))
+        if len(exit_ends) != 1 or exit_ends[0][1] != "D" or exit_ends[0][0] not in stage_flops:
+            faults.append("%s/%s reaches no stage flop" % (block, pin.replace("scan_in", "scan_out")))
+            continue
+        leave = exit_ends[0][0]
+        if ends(output_of(leave)) != [("PIN", out_port)]:
+            faults.append("%s does not drive %s" % (leave, out_port))
+        for flop in (entry, leave):
+            if not components[flop][0].startswith("DFF"):
+                faults.append("%s is %s" % (flop, components[flop][0]))
+        seen |= {entry, leave}
+        farthest = max(farthest, distance(entry, port), distance(leave, out_port))
+        chains += 1
+
+    if seen != stage_flops:
+        faults.append("%d of %d stage flops on slice chains" % (len(seen), len(stage_flops)))
+    length = ""
+    if block_chain is not None:
+        whole = block_chain + 2
+        length = ", longest %d + 2 of %s" % (block_chain, settings["scan_max_length"])
+        if whole > int(settings["scan_max_length"]):
+            faults.append("slice chains hold %d flops" % whole)
+    report.result("stage flops", not faults and chains > 0,
+                  "%d slice chains through %d stage flops, farthest %.1f um from its port%s%s" % (
+                      chains, len(seen), farthest, length,
+                      "; " + "; ".join(faults[:3]) if faults else ""))
+
+
+def longest_block_chain(path):
+    """Longest chain in a block's chain report."""
+    rows = [line.split() for line in open(path) if line.strip()]
+    column = rows[0].index("longest")
+    return max(int(row[column]) for row in rows[1:])
 
 
 def check_spares(cells, masters, settings, report):
@@ -354,6 +443,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--block-scan", help="chain report of the block inside")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -367,7 +457,8 @@ def main():
     design = read_def(args.def_file)
 
     report = Report()
-    check(design, masters, settings, limits, report)
+    block_chain = longest_block_chain(args.block_scan) if args.block_scan else None
+    check(design, masters, settings, limits, report, block_chain)
     text = "\n".join(["%s, %s" % (args.level, os.path.basename(args.def_file))] + report.lines)
     print(text)
     if args.report:

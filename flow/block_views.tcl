@@ -1,0 +1,31 @@
+# ============================================================================
+# block_views.tcl
+# Abstract LEF and slow timing view of a partition
+# ============================================================================
+
+source [file join [file dirname [info script]] platform.tcl]
+source $flow_dir/$level.tcl
+
+set stage     $::env(VIEW_STAGE)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+# The driving cell of the inputs would be counted into every arc of the
+# model, so the views are written from a copy of the constraints without it.
+set source_sdc [open $sdc_file]
+set view_sdc   $views_dir/${level}_views.sdc
+set copy       [open $view_sdc w]
+foreach line [split [read $source_sdc] "\n"] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $copy $line
+    }
+}
+close $source_sdc
+close $copy
+set sdc_file $view_sdc
+
+load_stage $stage
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+write_timing_model -library_name ${level}_slow $views_dir/${level}_slow.lib

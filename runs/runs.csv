@@ -1,0 +1,10 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,note
+fhc_slice_place_1,fhc_slice,3_4_detail_place,24,,,,,,,53.6,24 chains of up to 291 flops; TNS overflow area and cells not kept; hold and drc not measured
+fhc_top_place_1,fhc_top,3_4_detail_place,-75,,,,,,,43.5,functional paths -42 ps; 36 core chains of up to 481 flops; hold and drc not measured
+fhc_top_outline_a,fhc_top,3_4_detail_place,13.8,0.0,,13329,,10362.6,56427,44.0,core 471.6 x 218.2 um; strip 46 um; area without macros; hold and drc not measured
+fhc_top_outline_b,fhc_top,3_4_detail_place,11.7,0.0,,854,,10626.4,59433,40.3,core 471.6 x 224.1 um; strip 52 um; taken; hold and drc not measured
+fhc_top_outline_c,fhc_top,3_4_detail_place,37.3,0.0,,15534,,11071.0,66603,42.3,core 483.6 x 218.2 um; channels 8 um; spares out of reach; hold and drc not measured
+fhc_top_outline_d,fhc_top,3_4_detail_place,6.4,0.0,,23275,,10650.7,59564,51.4,core 471.6 x 212.2 um; strip 40 um; hold and drc not measured
+fhc_top_outline_a_routability,fhc_top,3_4_detail_place,-18.5,-18.5,,24168,,10865.7,60487,46.2,outline A with routability-driven global placement; hold and drc not measured
+place_2,fhc_slice,3_4_detail_place,40.8,0.0,,45,,4335.5,25899,53.9,28 chains of up to 250 flops; IR 0.52%; area without macros; hold and drc not measured
+place_2,fhc_top,3_4_detail_place,11.7,0.0,,854,,10626.4,59433,40.3,70 chains of up to 255 flops; 224 stage flops; IR 1.11%; hold and drc not measured
