@@ -25,7 +25,8 @@ SLICE_RTL := $(call design_list,fhc_slice,rtl)
 TOP_RTL   := $(call design_list,fhc_top,rtl)
 
 # Hardened blocks that the top keeps as instances, with their slow view once built
-SLICE_VIEW     := $(BUILD)/fhc_slice/views/fhc_slice_slow.lib
+# The placed slice's view once built, else the one written at global placement
+SLICE_VIEW     := $(firstword $(wildcard $(BUILD)/fhc_slice/views/fhc_slice_slow.lib $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib))
 BLOCKS_fhc_slice :=
 BLOCKS_fhc_top   := fhc_slice$(if $(wildcard $(SLICE_VIEW)),=$(SLICE_VIEW))
 
@@ -78,8 +79,9 @@ equiv-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 early-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 	signoff run signoff/fhc_slice.toml --early $(BUILD)/fhc_slice/3_3_spares.def
 
-early-fhc_top: $(BUILD)/fhc_top/1_synth.v
-	signoff run signoff/fhc_top.toml --early $(BUILD)/fhc_top/1_synth.v
+early-fhc_top: fhc_slice-views_early
+	$(MAKE) $(BUILD)/fhc_top/1_synth.v
+	signoff run signoff/fhc_top.toml --early $(BUILD)/fhc_top/1_synth.v -D slice_views=$(BUILD)/fhc_slice/views_early
 
 ci: model-test check_floorplan_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
 

@@ -6,6 +6,9 @@
 include = "signoff/fhc_top.limits.toml"
 design  = "designs/fhc_top.json"
 
+[vars]
+slice_views = "build/fhc_slice/views"
+
 [files]
 synth = "build/fhc_top/1_synth.v"
 def   = "build/fhc_top/6_final.def"
@@ -23,9 +26,9 @@ sdc  = ["constraints/fhc_top.shift.sdc"]
 # Hardened slice, four copies
 [[macro]]
 name = "fhc_slice"
-lef  = "build/fhc_slice/views/fhc_slice.lef"
+lef  = "$slice_views/fhc_slice.lef"
 gds  = "build/fhc_slice/6_final.gds"
-lib  = { slow = "build/fhc_slice/views/fhc_slice_slow.lib", typical = "build/fhc_slice/views/fhc_slice_typical.lib", fast = "build/fhc_slice/views/fhc_slice_fast.lib" }
+lib  = { slow = "$slice_views/fhc_slice_slow.lib", typical = "$slice_views/fhc_slice_typical.lib", fast = "$slice_views/fhc_slice_fast.lib" }
 
 # Memories
 [[macro]]
