@@ -45,9 +45,12 @@
       "+test=ecc_data",
       "+test=commands",
       "+test=hot",
+      "+test=replace",
       "+test=reset",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/fhc_model.py",

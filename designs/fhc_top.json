@@ -60,9 +60,7 @@
   "bench": {
     "top": "fhc_top_tb",
     "files": [
-      "tb/models/fhc_fault_pkg.sv",
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram_256x128.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/top/fhc_top_tb_pkg.sv",
       "tb/top/fhc_top_tb.sv"
     ],
@@ -70,8 +68,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=commands +seed=2",
+      "+test=permission +seed=3",
+      "+test=malformed +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=ecc +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_ring +seed=8",
+      "+test=reset_handshake +seed=9",
+      "+test=key_change +seed=10",
+      "+test=hot_handle +seed=11",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/fhc_model.py",

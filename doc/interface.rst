@@ -253,7 +253,8 @@ counted by fingerprint bits 1:0.
 Lookups and updates of one slice pass one in-order pipeline. Each update is
 followed by two cycles in which the slice starts nothing. A HANDLE_FILL or
 HANDLE_STALE holds the slice's update port until it has passed S3, and one that
-releases entries holds it until the last released lookup has left the slice. HANDLE_FLUSH, and the clear after reset,
+releases entries holds it until the last released lookup has entered the
+slice's result queue. HANDLE_FLUSH, and the clear after reset,
 hold both of the slice's ports for 256 cycles.
 
 5.6 ECC

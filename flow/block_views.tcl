@@ -1,6 +1,6 @@
 # ============================================================================
 # block_views.tcl
-# Abstract LEF and slow timing view of a partition
+# Abstract LEF and one corner's timing view of a partition
 # ============================================================================
 
 source [file join [file dirname [info script]] platform.tcl]
@@ -27,5 +27,8 @@ set sdc_file $view_sdc
 load_stage $stage
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
-write_timing_model -library_name ${level}_slow $views_dir/${level}_slow.lib
+set view_name [dict get {SS slow TT typical FF fast} $corner]
+if {$view_name eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+}
+write_timing_model -library_name ${level}_$view_name $views_dir/${level}_$view_name.lib

@@ -27,14 +27,17 @@ set sram_lefs [list \
     $platform_dir/lef/fakeram_256x128.lef]
 
 # Cell Liberty sets the time unit (ps) and must be read before the SRAMs (ns).
-set slow_libs {}
+# Stages time at the slow corner; the partition views are written one corner
+# a session.
+set corner      [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
+set corner_libs {}
 foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        lappend corner_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
     }
-    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend corner_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-lappend slow_libs \
+lappend corner_libs \
     $platform_dir/lib/NLDM/fakeram_256x64.lib \
     $platform_dir/lib/NLDM/fakeram_256x128.lib
 
@@ -59,7 +62,7 @@ proc read_physical_libraries {} {
 }
 
 proc read_timing_libraries {} {
-    foreach lib $::slow_libs { read_liberty $lib }
+    foreach lib $::corner_libs { read_liberty $lib }
     foreach lib $::block_libs { read_liberty $lib }
 }
 

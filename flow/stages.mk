@@ -87,16 +87,22 @@ $(eval $(call place_level,fhc_top))
 # ----------------------------------------------------------------------------
 # Partition views: $(1) level, $(2) stage, $(3) folder
 # ----------------------------------------------------------------------------
-define block_views
-$(BUILD)/$(1)/$(3)/$(1)_slow.lib: $(BUILD)/$(1)/$(2).odb flow/block_views.tcl $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1))
+define block_view_corner
+$(BUILD)/$(1)/$(3)/$(1)_$(5).lib: $(BUILD)/$(1)/$(2).odb flow/block_views.tcl $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "$(1): views from $(2)"
+	@echo "$(1): $(5) view from $(2)"
 	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) THREADS=$(THREADS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(2) VIEWS_DIR=$(BUILD)/$(1)/$(3) \
-	$$(call run_pnr,flow/block_views.tcl,$(BUILD)/$(1)/logs/$(3).log) || \
-	    { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(2) VIEWS_DIR=$(BUILD)/$(1)/$(3) VIEW_CORNER=$(4) \
+	$$(call run_pnr,flow/block_views.tcl,$(BUILD)/$(1)/logs/$(3)_$(5).log) || \
+	    { tail -20 $(BUILD)/$(1)/logs/$(3)_$(5).log; exit 1; }
+endef
 
-$(BUILD)/$(1)/$(3)/$(1).lef: $(BUILD)/$(1)/$(3)/$(1)_slow.lib
+define block_views
+$(call block_view_corner,$(1),$(2),$(3),SS,slow)
+$(call block_view_corner,$(1),$(2),$(3),TT,typical)
+$(call block_view_corner,$(1),$(2),$(3),FF,fast)
+
+$(BUILD)/$(1)/$(3)/$(1).lef: $(BUILD)/$(1)/$(3)/$(1)_slow.lib $(BUILD)/$(1)/$(3)/$(1)_typical.lib $(BUILD)/$(1)/$(3)/$(1)_fast.lib
 endef
 
 # The top reads the slice as a block, abstracted after the slice's detailed
@@ -106,7 +112,8 @@ $(eval $(call block_views,fhc_slice,3_4_detail_place,views))
 $(eval $(call block_views,fhc_slice,3_3_spares,views_early))
 
 .PHONY: fhc_slice-views_early
-fhc_slice-views_early: $(BUILD)/fhc_slice/views_early/fhc_slice.lef $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib
+fhc_slice-views_early: $(BUILD)/fhc_slice/views_early/fhc_slice.lef $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib \
+                       $(BUILD)/fhc_slice/views_early/fhc_slice_typical.lib $(BUILD)/fhc_slice/views_early/fhc_slice_fast.lib
 
 .PHONY: place doc_images check_floorplan_case FORCE
 place: fhc_slice-place fhc_top-place
