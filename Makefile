@@ -63,7 +63,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
-.PHONY: bench-fhc_slice bench-fhc_top early-fhc_slice early-fhc_top equiv-fhc_slice model-test
+.PHONY: bench-fhc_slice bench-fhc_top early-fhc_slice early-fhc_top equiv-fhc_slice model-test vt-share-fhc_slice vt_share_case
 
 bench-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION)
@@ -83,6 +83,13 @@ early-fhc_top: fhc_slice-views_early
 	$(MAKE) $(BUILD)/fhc_top/1_synth.v
 	signoff run signoff/fhc_top.toml --early $(BUILD)/fhc_top/1_synth.v -D slice_views=$(BUILD)/fhc_slice/views_early
 
-ci: model-test check_floorplan_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
+# SLVT share of the placed slice, and the check seen to fail on its bad case
+vt-share-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
+	$(PYTHON) scripts/vt_share.py $(BUILD)/fhc_slice/3_3_spares.def
+
+vt_share_case:
+	! $(PYTHON) scripts/vt_share.py tests/cases/vt_share_bad.def
+
+ci: model-test vt_share_case vt-share-fhc_slice check_floorplan_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
 
 test: ci
