@@ -54,7 +54,7 @@ module fhc_slice (
   localparam logic [2:0] OP_HOLD           = 3'd4;
   localparam logic [2:0] OP_SCRUB          = 3'd5;
   localparam logic [2:0] OP_CLEAR_WAY      = 3'd6;
-  localparam logic [2:0] OP_ECC_INVALIDATE = 3'd7;
+  localparam logic [2:0] OP_DATA_CLEAR     = 3'd7;
 
   // The payload holds the request context of a lookup or the data of a fill
   typedef struct packed {
@@ -87,8 +87,9 @@ module fhc_slice (
   logic                   internal_pending_q;
   logic [2:0]             internal_kind_q;
   logic [1:0]             internal_way_q;
-  logic [63:0]            internal_fingerprint_q;
+  logic [7:0]             internal_set_q;
   logic                   internal_pending_next;
+  logic                   internal_overwritten;
 
   logic [COUNT_WIDTH-1:0] tracker_free_count;
   logic                   tracker_room;
@@ -199,7 +200,7 @@ module fhc_slice (
     if (!rst_n) begin
       r0_valid_q <= 1'b0;
     end else begin
-      r0_valid_q <= lookup_transfer || (update_transfer && update_is_operation) || internal_grant_q;
+      r0_valid_q <= lookup_transfer || (update_transfer && update_is_operation) || (internal_grant_q && !internal_overwritten);
     end
   end
 
@@ -207,7 +208,7 @@ module fhc_slice (
     if (internal_grant_q) begin
       r0_q.kind <= internal_kind_q;
       r0_q.way <= internal_way_q;
-      r0_q.fingerprint <= internal_fingerprint_q;
+      r0_q.fingerprint <= 64'({internal_set_q, 2'b00});
       r0_q.payload <= update_data;
     end else if (update_transfer) begin
       r0_q.kind <= 3'(update_command) + 3'd1;
@@ -227,6 +228,7 @@ module fhc_slice (
   // ==========================================================================
 
   logic [3:0]   tag_write;
+  logic [3:0]   update_write;
   logic         s3_update;
   logic [63:0]  tag_write_word;
   logic [3:0]   tag_enable;
@@ -347,6 +349,7 @@ module fhc_slice (
   logic         s3_fill;
   logic         s3_stale;
   logic         s3_clear_hit;
+  logic         s3_data_clear;
   logic         s3_hold;
   logic         s3_scrub;
   logic         s3_clear_way;
@@ -364,7 +367,8 @@ module fhc_slice (
   assign s3_fill = r2_valid_q && r2_q.kind == OP_FILL;
   assign s3_stale = r2_valid_q && r2_q.kind == OP_STALE;
   assign s3_hold = r2_valid_q && r2_q.kind == OP_HOLD;
-  assign s3_clear_hit = r2_valid_q && (r2_q.kind == OP_INVALIDATE || r2_q.kind == OP_HOLD || r2_q.kind == OP_ECC_INVALIDATE);
+  assign s3_clear_hit = r2_valid_q && (r2_q.kind == OP_INVALIDATE || r2_q.kind == OP_HOLD);
+  assign s3_data_clear = r2_valid_q && r2_q.kind == OP_DATA_CLEAR;
   assign s3_scrub = r2_valid_q && r2_q.kind == OP_SCRUB;
   assign s3_clear_way = r2_valid_q && r2_q.kind == OP_CLEAR_WAY;
   assign s3_reports = r2_valid_q && (r2_q.kind == OP_LOOKUP || r2_q.kind == OP_FILL || r2_q.kind == OP_INVALIDATE || r2_q.kind == OP_HOLD);
@@ -424,10 +428,11 @@ module fhc_slice (
 
   // Tag writes
   for (genvar w = 0; w < WAYS; w++) begin : g_tag_write
-    assign tag_write[w] = (s3_fill && fill_way == 2'(w))
-                          || (s3_clear_hit && tag_match[w])
+    assign update_write[w] = (s3_fill && fill_way == 2'(w)) || (s3_clear_hit && tag_match[w]);
+    assign tag_write[w] = update_write[w]
                           || (s3_scrub && r2_q.way == 2'(w) && tag_single[w])
-                          || (s3_clear_way && r2_q.way == 2'(w) && tag_double[w]);
+                          || (s3_clear_way && r2_q.way == 2'(w) && tag_double[w])
+                          || (s3_data_clear && r2_q.way == 2'(w));
   end
 
   // A scrub writes the stored word with its failing bit inverted, so no
@@ -556,14 +561,17 @@ module fhc_slice (
   logic                     r3_valid_q;
   logic [1:0]               r3_way_q;
   logic [CONTEXT_WIDTH-1:0] r3_context_q;
-  logic [63:0]              r3_fingerprint_q;
+  logic [7:0]               r3_set_q;
+  logic                     r3_overwritten;
   logic [127:0]             data_word;
   logic [7:0]               data_syndrome;
   logic                     r4_valid_q;
   logic [119:0]             r4_data_q;
   logic [7:0]               r4_syndrome_q;
   logic [CONTEXT_WIDTH-1:0] r4_context_q;
-  logic [63:0]              r4_fingerprint_q;
+  logic [7:0]               r4_set_q;
+  logic [1:0]               r4_way_q;
+  logic                     r4_overwritten_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -578,10 +586,14 @@ module fhc_slice (
   always_ff @(posedge clk) begin
     r3_way_q <= hit_way;
     r3_context_q <= r2_q.payload[CONTEXT_WIDTH-1:0];
-    r3_fingerprint_q <= r2_q.fingerprint;
+    r3_set_q <= s3_set;
   end
 
   assign data_word = data_read_data[r3_way_q];
+
+  // An update that writes the hit way after the data read voids the clear
+  // that a double error would queue, because the word is no longer the bad one.
+  assign r3_overwritten = update_write[r3_way_q] && s3_set == r3_set_q;
 
   fhc_secded_syndrome #(
     .DATA_WIDTH  (DATA_WIDTH),
@@ -596,7 +608,9 @@ module fhc_slice (
     r4_data_q <= data_word[119:0];
     r4_syndrome_q <= data_syndrome;
     r4_context_q <= r3_context_q;
-    r4_fingerprint_q <= r3_fingerprint_q;
+    r4_set_q <= r3_set_q;
+    r4_way_q <= r3_way_q;
+    r4_overwritten_q <= r3_overwritten;
   end
 
   // ==========================================================================
@@ -656,6 +670,7 @@ module fhc_slice (
   // ==========================================================================
 
   logic       s3_found_error;
+  logic       data_clear_found;
   logic [1:0] error_way;
   logic [3:0] error_ways;
   logic       internal_free;
@@ -682,8 +697,18 @@ module fhc_slice (
 
   // One operation is held; one found meanwhile is dropped and found again at
   // the next access of its word.
-  assign internal_free = !internal_pending_q || internal_grant_q;
-  assign internal_pending_next = internal_free ? ((s5_push && data_double) || s3_found_error) : 1'b1;
+  assign data_clear_found = s5_push
+                            && data_double
+                            && !r4_overwritten_q
+                            && !(update_write[r4_way_q] && s3_set == r4_set_q);
+
+  // A held or just granted clear of a data error is dropped when an update
+  // writes its way, so that it never clears a newer fill.
+  assign internal_overwritten = internal_kind_q == OP_DATA_CLEAR
+                                && update_write[internal_way_q]
+                                && s3_set == internal_set_q;
+  assign internal_free = !internal_pending_q || internal_grant_q || internal_overwritten;
+  assign internal_pending_next = internal_free ? (data_clear_found || s3_found_error) : 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -695,14 +720,14 @@ module fhc_slice (
 
   always_ff @(posedge clk) begin
     if (internal_free) begin
-      if (s5_push && data_double) begin
-        internal_kind_q <= OP_ECC_INVALIDATE;
-        internal_way_q <= 2'd0;
-        internal_fingerprint_q <= r4_fingerprint_q;
+      if (data_clear_found) begin
+        internal_kind_q <= OP_DATA_CLEAR;
+        internal_way_q <= r4_way_q;
+        internal_set_q <= r4_set_q;
       end else begin
         internal_kind_q <= (tag_double != 4'd0) ? OP_CLEAR_WAY : OP_SCRUB;
         internal_way_q <= error_way;
-        internal_fingerprint_q <= r2_q.fingerprint;
+        internal_set_q <= s3_set;
       end
     end
   end
