@@ -1,4 +1,6 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,note
+synth_1,fhc_slice,1_synth,,,,,,11743.9,20692,,tracker depth 16; synthesis estimate met with 2 ps; hold and drc not measured
+synth_1,fhc_top,1_synth,,,,,,,53900,,first RTL; ring reset path missed by 54 ps; hold and drc not measured
 fhc_slice_place_1,fhc_slice,3_4_detail_place,24,,,,,,,53.6,24 chains of up to 291 flops; TNS overflow area and cells not kept; hold and drc not measured
 fhc_top_place_1,fhc_top,3_4_detail_place,-75,,,,,,,43.5,functional paths -42 ps; 36 core chains of up to 481 flops; hold and drc not measured
 fhc_top_outline_a,fhc_top,3_4_detail_place,13.8,0.0,,13329,,10362.6,56427,44.0,core 471.6 x 218.2 um; strip 46 um; area without macros; hold and drc not measured

@@ -41,7 +41,7 @@ module fhc_dispatch_queue
   logic [CONTEXT_WIDTH-1:0] context_entries [DEPTH];
   logic                     pop;
 
-  // Issue
+  // Send to the slice
   // A lookup already offered to the slice stays valid when pause rises. It
   // belongs to a request accepted before the fill command, so its order
   // against that command is free.
