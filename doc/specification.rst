@@ -187,14 +187,13 @@ Tracker depth   Slice cells   Slice registers       Note
 
 No depth in range reaches 26,000, so the planned slice size is corrected to
 about 21,000 synthesized cells and the function is kept. The top synthesizes to
-about 43,800 cells with the slices as instances, of which the four hash lanes
-are about 20,000 and the rest mostly the queues at both ends of the strip. Its
+about 47,500 cells with the slices as instances, of which the four hash lanes
+are about 23,000 and the rest mostly the queues at both ends of the strip. Its
 planned size of 18,000 is corrected accordingly: the lanes' state and handle
-buffers alone hold 5,400 flops. Both counts lie within the specification's
-ceilings of 52,000 (slice) and 36,000 (top) times the sign-off allowance of 1.5
-for a synthesized netlist, and the top exceeds its own ceiling of 36,000 cells.
-The whole block is about 127,000 synthesized cells against the estimate of
-122,000.
+buffers alone hold 5,400 flops. The slice lies well within its ceiling of 52,000 cells. The top exceeds its
+ceiling of 36,000 cells and stays within the 1.5 times that the sign-off size
+check allows a synthesized netlist. The whole block is about 129,000
+synthesized cells against the estimate of 122,000.
 
 5.2 Throughput and latency
 --------------------------
@@ -247,8 +246,8 @@ taps and repair buffers.
 6.2 Top
 -------
 
-The top is about 456 x 214 um with the four slices in a row along the south,
-4 um apart, and a strip 46 um deep along the north. West pins (``req_``,
+The top's die is 473.7 x 226.3 um (2.09:1) with the four slices in a row along
+the south, 4 um apart, and a strip 52 um deep along the north. West pins (``req_``,
 ``rsp_``) lie within the strip's part of the west edge, the fill, miss and ring
 pins and the clock on the north edge, and the scan pins on the east edge.
 Request ingest and the response queue stand against the west pins and the lanes
@@ -263,8 +262,10 @@ Utilization counts standard cells (taps and spares in, fill and decap out) over
 the core less macros, slices and their keep-outs. The strip's depth is set by
 the buses that cross it, not by the cells, so the top cannot reach its target of
 52% without congestion. The outlines tried at placement are recorded in
-``runs/``. The best routable one gives about 44%, and the miss stays listed
-with its cause.
+``runs/fhc_top_outline.rst``. The plan's strip of 46 um placed at 44.0% with
+13,329 tracks of global-route overflow, and a 40 um strip at 51.4% with 23,275.
+A 52 um strip gives 40.3% with 854, and was taken. The miss stays listed with
+its cause.
 
 7 Clock tree, power and layers
 ==============================
@@ -311,3 +312,9 @@ The reference model (``model/fhc_model.py``) and the protocol models
 and written from the interface datasheet. The top bench's workload run prints
 ``FIGURE lookup_interval_32b_cycles`` and ``FIGURE lookup_interval_128b_cycles``,
 and the slice bench prints ``FIGURE hit_latency_cycles``.
+
+The A1 changes are checked when the respin is built, by the same benches run
+on the A1 RTL with these cases added: the slice's ``lookup_ready`` falls at two
+free tracker entries, two holds in one slice proceed with every other entry
+parked by misses, and root squash maps gid 0 to the anonymous gid (the top
+bench's ``+a1`` option).
