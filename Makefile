@@ -65,8 +65,11 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: bench-fhc_slice bench-fhc_top early-fhc_slice early-fhc_top equiv-fhc_slice model-test vt-share-fhc_slice vt_share_case
 
-bench-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION)
+bench-fhc_slice:
+	signoff run signoff/fhc_slice.toml --only $(SIGNOFF_FUNCTION)
+
+bench-fhc_top:
+	signoff run signoff/fhc_top.toml --only $(SIGNOFF_FUNCTION)
 
 model-test:
 	$(PYTHON) -m pytest -q model
