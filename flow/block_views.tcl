@@ -24,8 +24,20 @@ close $source_sdc
 close $copy
 set sdc_file $view_sdc
 
-load_stage $stage
-estimate_parasitics -placement
+# Behind the tree the views are timed on extracted wires, with the port
+# budgets taken from the tree.
+if {[info exists ::env(VIEW_SPEF)]} {
+    source $flow_dir/clocked.tcl
+    set corner_libs [corner_libraries $corner]
+    load_stage $stage
+    set ::clock_tree_built 1
+    read_spef $::env(VIEW_SPEF)
+    read_constraints $sdc_file
+    set_propagated_clock [all_clocks]
+} else {
+    load_stage $stage
+    estimate_parasitics -placement
+}
 
 set view_name [dict get {SS slow TT typical FF fast} $corner]
 if {$view_name eq "slow"} {

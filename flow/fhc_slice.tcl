@@ -24,6 +24,10 @@ set data_master          fakeram_256x128
 set tag_pattern          *u_tag_sram*
 set data_pattern         *u_data_sram*
 set way_gap              0.0
+# A tag SRAM lifted one row off its data SRAM, because the tag's lowest M4 pin
+# otherwise lies 48 nm above the data SRAM's M4 obstruction and cannot be
+# reached without a spacing fault.
+set sram_stack_gap       0.27
 set sram_halo            2.0
 
 set clock_port           clk
@@ -101,3 +105,35 @@ set spare_kit {
 set spare_flop           SDFHx1_ASAP7_75t_R
 set spare_wide_patterns  {}
 set spare_wide_kit       {}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock buffers are LVT alone, so that every branch shifts alike between
+# corners.
+set clock_wire_layer     M5
+set sram_clock_pin       clk
+set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew         60
+set cts_ndr              root_only
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+# The hold margin covers the few ps by which flat timing at the top reads
+# hold inside a block worse than the block alone.
+set cts_setup_margin     5.0
+set hold_margin          6.0
+set hold_buffer_percent  10
+set held_ports           {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Setup repair on the global routes aims past zero for the detailed wires.
+set route_setup_margin   5.0
+set route_start_slack    -10.0
+set route_iterations     64
+set fill_cells           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -37,7 +37,7 @@ foreach way {0 1 2 3} {
     set orient [lindex $column_orient $way]
     place_macro -macro_name [lindex $datas $way] -location [list $x $core_lly] -orientation $orient
     place_macro -macro_name [lindex $tags $way] \
-        -location [list $x [expr {$core_lly + $data_height}]] -orientation $orient
+        -location [list $x [expr {$core_lly + $data_height + $sram_stack_gap}]] -orientation $orient
 }
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ CONVERT      ?= convert
 
 SDC_fhc_slice ?= constraints/fhc_slice.func.sdc
 SDC_fhc_top   ?= constraints/fhc_top.func.sdc
+SHIFT_SDC_fhc_slice ?= constraints/fhc_slice.shift.sdc
 
 FLOW_COMMON := flow/platform.tcl flow/checks.tcl flow/supplies.tcl
 
@@ -85,6 +86,52 @@ $(eval $(call place_level,fhc_slice))
 $(eval $(call place_level,fhc_top))
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and final stages
+# ----------------------------------------------------------------------------
+FLOW_CLOCKED := flow/clocked.tcl
+
+# The SRAMs ship no GDS, so their LEF view stands in the merged layout.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS       := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+GDS_CELLS      := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+                  asap7sc7p5t_28_SL_220121a.gds)
+GDS_ABSTRACTS  := fakeram_256x64 fakeram_256x128
+
+define route_level
+$(call place_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_4_detail_place.odb $(FLOW_CLOCKED))
+$(call place_stage,$(1),4_2_repair,$(BUILD)/$(1)/4_1_cts.odb $(FLOW_CLOCKED))
+$(call place_stage,$(1),5_1_global_route,$(BUILD)/$(1)/4_2_repair.odb $(FLOW_CLOCKED))
+$(call place_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_global_route.odb $(FLOW_CLOCKED))
+$(call place_stage,$(1),5_3_fill,$(BUILD)/$(1)/5_2_route.odb)
+
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_3_fill.odb flow/6_1_final.tcl $(FLOW_CLOCKED) $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1)) $$(SHIFT_SDC_$(1)) FORCE
+	@$(content_stamp) $$@ $(BUILD)/$(1)/5_3_fill.odb flow/6_1_final.tcl $(FLOW_CLOCKED) $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1)) $$(SHIFT_SDC_$(1))
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): 6_1_final"
+	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) SHIFT_SDC_FILE=$$(SHIFT_SDC_$(1)) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$$(call run_pnr,flow/6_1_final.tcl,$(BUILD)/$(1)/logs/6_1_final.log) || \
+	    { tail -20 $(BUILD)/$(1)/logs/6_1_final.log; exit 1; }
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $$< --out $$@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $$(foreach lef,$(GDS_LEFS),--lef $$(lef)) $$(foreach gds,$(GDS_CELLS),--gds $$(gds)) \
+	    $$(foreach master,$(GDS_ABSTRACTS),--abstract $$(master)) > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1 || \
+	    { tail -20 $(BUILD)/$(1)/logs/6_final_gds.log; exit 1; }
+
+.PHONY: $(1)-cts $(1)-route $(1)-final
+$(1)-cts: $(BUILD)/$(1)/4_2_repair.odb
+$(1)-route: $(BUILD)/$(1)/5_3_fill.odb
+endef
+
+$(eval $(call route_level,fhc_slice))
+
+# ----------------------------------------------------------------------------
 # Partition views: $(1) level, $(2) stage, $(3) folder
 # ----------------------------------------------------------------------------
 define block_view_corner
@@ -92,7 +139,7 @@ $(BUILD)/$(1)/$(3)/$(1)_$(5).lib: $(BUILD)/$(1)/$(2).odb flow/block_views.tcl $(
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(5) view from $(2)"
 	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) THREADS=$(THREADS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(2) VIEWS_DIR=$(BUILD)/$(1)/$(3) VIEW_CORNER=$(4) \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(2) VIEWS_DIR=$(BUILD)/$(1)/$(3) VIEW_CORNER=$(4) $$(VIEW_ENV_$(3)) \
 	$$(call run_pnr,flow/block_views.tcl,$(BUILD)/$(1)/logs/$(3)_$(5).log) || \
 	    { tail -20 $(BUILD)/$(1)/logs/$(3)_$(5).log; exit 1; }
 endef
@@ -110,6 +157,16 @@ endef
 # constraints be judged before that.
 $(eval $(call block_views,fhc_slice,3_4_detail_place,views))
 $(eval $(call block_views,fhc_slice,3_3_spares,views_early))
+
+# Final views of the slice, timed on the extracted wires
+VIEW_ENV_views_final := VIEW_SPEF=$(BUILD)/fhc_slice/6_final.spef
+$(BUILD)/fhc_slice/views_final/fhc_slice_slow.lib $(BUILD)/fhc_slice/views_final/fhc_slice_typical.lib \
+$(BUILD)/fhc_slice/views_final/fhc_slice_fast.lib: $(BUILD)/fhc_slice/6_final.spef
+$(eval $(call block_views,fhc_slice,6_final,views_final))
+
+fhc_slice-final: $(BUILD)/fhc_slice/6_final.gds $(BUILD)/fhc_slice/views_final/fhc_slice.lef \
+                 $(BUILD)/fhc_slice/views_final/fhc_slice_slow.lib $(BUILD)/fhc_slice/views_final/fhc_slice_typical.lib \
+                 $(BUILD)/fhc_slice/views_final/fhc_slice_fast.lib
 
 .PHONY: fhc_slice-views_early
 fhc_slice-views_early: $(BUILD)/fhc_slice/views_early/fhc_slice.lef $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib \

@@ -10,3 +10,9 @@ fhc_top_outline_d,fhc_top,3_4_detail_place,6.4,0.0,,23275,,10650.7,59564,51.4,co
 fhc_top_outline_a_routability,fhc_top,3_4_detail_place,-18.5,-18.5,,24168,,10865.7,60487,46.2,outline A with routability-driven global placement; hold and drc not measured
 place_2,fhc_slice,3_4_detail_place,40.8,0.0,,45,,4335.5,25899,53.9,28 chains of up to 250 flops; IR 0.52%; area without macros; hold and drc not measured
 place_2,fhc_top,3_4_detail_place,11.7,0.0,,854,,10626.4,59433,40.3,70 chains of up to 255 flops; 224 stage flops; IR 1.11%; hold and drc not measured
+fhc_slice_route_1,fhc_slice,3_4_detail_place,20.1,0.0,,16,,4236.9,25503,52.7,ideal clocks; RTL changed since place_2; area and cells without SRAMs; hold not measured
+fhc_slice_route_1,fhc_slice,4_1_cts,-10.4,-16.3,-27.6,,,4330.9,25974,53.8,before repair; insertion 238.8 to 268.2 ps at SS; SRAMs on leaf-level buffers of their own
+fhc_slice_route_1,fhc_slice,4_2_repair,29.4,0.0,7.1,,,4529.2,28449,56.3,705 port buffers; 1990 hold buffers; spread 29.6 ps at SS
+fhc_slice_route_1,fhc_slice,5_1_global_route,16.6,0.0,6.1,14,,4625.2,29418,57.5,overflow against the adjusted capacity only; 962 more hold buffers
+fhc_slice_route_1,fhc_slice,5_2_route,,,,,4,,,,M4 spacing at the tag SRAMs' rd_out[0] pins; no antenna rules in the kit
+fhc_slice_route_1,fhc_slice,6_final,23.3,0.0,5.4,,4,4625.2,29418,57.5,extracted; insertion 231.5 to 262.2 ps and spread 30.7 ps at SS; shift hold 5.4 ps
