@@ -124,9 +124,15 @@ proc connect_port {name iterm} {
         $bterm disconnect
         remove_dead_drivers $old
     }
+    # A new net takes the port's own name, so that netlists written from the
+    # database need no assign between the port and its net.
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "${name}_net"]
+        set net_name $name
+        if {[$block findNet $net_name] ne "NULL"} {
+            set net_name "${name}_net"
+        }
+        set net [odb::dbNet_create $block $net_name]
         $iterm connect $net
     }
     $bterm connect $net
