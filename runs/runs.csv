@@ -16,3 +16,4 @@ fhc_slice_route_1,fhc_slice,4_2_repair,29.4,0.0,7.1,,,4529.2,28449,56.3,705 port
 fhc_slice_route_1,fhc_slice,5_1_global_route,16.6,0.0,6.1,14,,4625.2,29418,57.5,overflow against the adjusted capacity only; 962 more hold buffers
 fhc_slice_route_1,fhc_slice,5_2_route,,,,,4,,,,M4 spacing at the tag SRAMs' rd_out[0] pins; no antenna rules in the kit
 fhc_slice_route_1,fhc_slice,6_final,23.3,0.0,5.4,,4,4625.2,29418,57.5,extracted; insertion 231.5 to 262.2 ps and spread 30.7 ps at SS; shift hold 5.4 ps
+signoff_fhc_slice_1,fhc_slice,signoff,30.0,0.0,4.1,0,0,4533.9,26958,52.8,whole sign-off run: SIGNOFF PASS (28 checks); utilization by the project's script at detailed placement

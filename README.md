@@ -11,9 +11,12 @@ ring.
 
 ![Top level after detailed placement: permission SRAMs in the west column, four slices along the south, top logic in the north strip](doc/images/fhc_top_placed.png)
 
-The design is **not signed off**. It has been synthesized and placed at both
-levels; the clock tree, routing, GDS and the whole sign-off run are still to
-come, and the open items are listed below.
+The design is **not signed off**. The slice has been taken to a routed,
+extracted layout and GDS, and its whole sign-off run ends `SIGNOFF PASS
+fhc_slice` (record `runs/signoff_fhc_slice_1.rst`), but the project's own
+sign-off scripts for it are not written yet. The top has been synthesized and
+placed; its clock tree, routing, GDS and sign-off are still to come. The open
+items are listed below.
 
 ## Targets and results
 
@@ -23,21 +26,22 @@ rests on the SRAMs' typical-only model is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +40.8 ps | +11.7 ps | `place_2`, placed, ideal clock |
-| Hold at FF | >= 0 | not measured | not measured | needs the clock tree |
+| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +30.0 ps | +11.7 ps (placed, ideal clock) | slice `signoff_fhc_slice_1`, top `place_2` |
+| Hold at FF | >= 0 | +4.1 ps | not measured | slice `signoff_fhc_slice_1` |
 | Lookup interval, 32-byte handles | 4 cycles | | 4.00 | top bench `workload` |
 | Lookup interval, 128-byte handles | 10 cycles | | 10.00 | top bench `workload` |
 | Slice hit latency | 7 cycles | 6 | | slice bench `latency` |
 | Cells after synthesis | 52,000 / 36,000 | 20,692 | 47,494 | first synthesis; the top exceeds its ceiling |
-| Utilization | 54% / 52% | 53.9% | 40.3% | `place_2`; the top misses (see below) |
+| Utilization | 54% / 52% | 52.8% | 40.3% | slice `signoff_fhc_slice_1`, top `place_2`; the top misses (see below) |
 | Aspect | 1.6:1 / 2:1 | 1.6:1 | 2.09:1 | `place_2` |
 | Channels between slices | 12 um | | 4 um | `place_2` |
 | Scan chain length | 256 flops | 252 with top stages | 255 | `place_2` |
 | SLVT share | 28% | 4.0% | 3.9% | `place_2`, `scripts/vt_share.py` |
 | Spare cells | about 2%, 20 um | 2.01%, 15.0 um | 2.24%, 18.9 um | `place_2` |
-| Static IR drop | 1.5% a level | 0.52% | 1.11% | `place_2`, default activity, estimate |
-| Insertion delay | 350 / 595 ps | not measured | not measured | needs the clock tree |
-| Skew | 80 / 100 ps | not measured | not measured | needs the clock tree |
+| Static IR drop | 1.5% a level | 0.27% | 1.11% (default activity) | slice `signoff_fhc_slice_1`, top `place_2`; estimates |
+| Insertion delay | 350 / 595 ps | 237 ps at registers, 262 ps at SRAMs | not measured | slice `signoff_fhc_slice_1`, `fhc_slice_route_1` |
+| Skew | 80 / 100 ps | 25 ps at registers, 31 ps with SRAMs | not measured | slice `signoff_fhc_slice_1`, `fhc_slice_route_1` |
+| Router and DRC faults | 0 | 0 and 0 | not routed | slice `signoff_fhc_slice_1` |
 
 ## Open items
 
@@ -47,8 +51,13 @@ rests on the SRAMs' typical-only model is an estimate.
 - The top synthesizes to about 47,500 cells against its ceiling of 36,000 (the
   four hash lanes are about 20,000 of them). The sign-off size check allows 1.5
   times the ceiling for a synthesized netlist.
-- Clock trees, hold, routing, GDS, hand-off views and the whole sign-off run of
-  both levels are not done yet.
+- The top's clock tree, hold, routing, GDS and sign-off, the hand-off views of
+  both levels, and the project's own sign-off scripts (flat timing, scan shift
+  simulation, four-state reset simulation, insertion delay and skew) are not
+  done yet.
+- The top bench catches exactly the 14 of 20 control mutants that the bar
+  asks; the survivors change nothing that the interface datasheet requires at
+  the ports.
 
 ## Building and testing
 
