@@ -49,6 +49,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 # Layout stages
 # ----------------------------------------------------------------------------
 -include flow/stages.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Models
