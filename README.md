@@ -13,8 +13,8 @@ ring.
 
 The design is **not signed off**. The slice has been taken to a routed,
 extracted layout and GDS, and its whole sign-off run ends `SIGNOFF PASS
-fhc_slice` (record `runs/signoff_fhc_slice_1.rst`), but the project's own
-sign-off scripts for it are not written yet. The top has been synthesized and
+fhc_slice` (record `runs/signoff_fhc_slice_1.rst`), and the project's own
+clock-tree, reset and scan-shift checks pass on it (`runs/own_checks_fhc_slice_1.rst`). The top has been synthesized and
 placed; its clock tree, routing, GDS and sign-off are still to come. The open
 items are listed below.
 
@@ -39,9 +39,11 @@ rests on the SRAMs' typical-only model is an estimate.
 | SLVT share | 28% | 4.0% | 3.9% | `place_2`, `scripts/vt_share.py` |
 | Spare cells | about 2%, 20 um | 2.01%, 15.0 um | 2.24%, 18.9 um | `place_2` |
 | Static IR drop | 1.5% a level | 0.27% | 1.11% (default activity) | slice `signoff_fhc_slice_1`, top `place_2`; estimates |
-| Insertion delay | 350 / 595 ps | 237 ps at registers, 262 ps at SRAMs | not measured | slice `signoff_fhc_slice_1`, `fhc_slice_route_1` |
-| Skew | 80 / 100 ps | 25 ps at registers, 31 ps with SRAMs | not measured | slice `signoff_fhc_slice_1`, `fhc_slice_route_1` |
+| Insertion delay | 350 / 595 ps | 264.1 ps | not measured | slice `own_checks_fhc_slice_1` (flops and SRAMs, SS) |
+| Skew | 80 / 100 ps | 30.2 ps | not measured | slice `own_checks_fhc_slice_1` (flops and SRAMs, SS) |
 | Router and DRC faults | 0 | 0 and 0 | not routed | slice `signoff_fhc_slice_1` |
+| Reset: no control output unknown | none | none (RTL and netlist) | not run | slice `own_checks_fhc_slice_1` |
+| Scan shift through every chain | all | 28 of 28 | not run | slice `own_checks_fhc_slice_1` |
 
 ## Open items
 
@@ -52,9 +54,8 @@ rests on the SRAMs' typical-only model is an estimate.
   four hash lanes are about 20,000 of them). The sign-off size check allows 1.5
   times the ceiling for a synthesized netlist.
 - The top's clock tree, hold, routing, GDS and sign-off, the hand-off views of
-  both levels, and the project's own sign-off scripts (flat timing, scan shift
-  simulation, four-state reset simulation, insertion delay and skew) are not
-  done yet.
+  both levels, flat timing across the hierarchy, and the project's own checks
+  at the top are not done yet.
 - The top bench catches exactly the 14 of 20 control mutants that the bar
   asks; the survivors change nothing that the interface datasheet requires at
   the ports.
@@ -70,6 +71,8 @@ step. `build/` is a link to a folder outside the checkout.
 | `make test` | the landing checks: model tests, the slice through global placement, equivalence of that netlist, early constraint checks of both levels, both benches with mutants |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through detailed placement, with pictures |
+| `make fhc_slice-final` | the slice from synthesis to its routed database, GDS and views |
+| `make fhc_slice-checks` | the project's clock-tree, reset and scan-shift checks on the slice |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 
 ## Documents
