@@ -11,9 +11,9 @@ Design review table
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was worked through the plan
-later. Each finding that held is listed in the following table with its failing
+The plan was reviewed against the requirements before design work, a second
+set of cases was worked through it later, and the protocol models added two
+findings of their own. Each finding that held is listed in the following table with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named as ``LEVEL:run`` (the plusargs ``+test=run`` of
 that level's testbench). Model runs are those of ``make model``.
