@@ -25,8 +25,8 @@ SLICE_RTL := $(call design_list,fhc_slice,rtl)
 TOP_RTL   := $(call design_list,fhc_top,rtl)
 
 # Hardened blocks that the top keeps as instances, with their slow view once built
-# The placed slice's view once built, else the one written at global placement
-SLICE_VIEW     := $(firstword $(wildcard $(BUILD)/fhc_slice/views/fhc_slice_slow.lib $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib))
+# The routed slice's view once built, else the one written at global placement
+SLICE_VIEW     := $(firstword $(wildcard $(BUILD)/fhc_slice/views_final/fhc_slice_slow.lib $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib))
 BLOCKS_fhc_slice :=
 BLOCKS_fhc_top   := fhc_slice$(if $(wildcard $(SLICE_VIEW)),=$(SLICE_VIEW))
 

@@ -159,6 +159,34 @@ foreach domain $scan_domains {
         error "$port: $chains chains but only [llength $ports] free scan ports"
     }
 
+    # Where the ports lie far from a chain's region, each chain starts and
+    # ends on the flop nearest its own two ports, so that the long hops are
+    # between flops, with a whole cycle, and not through a port's budget.
+    set heads [dict create]
+    set tails [dict create]
+    if {$scan_port_ends} {
+        set reserved [dict create]
+        foreach index $ports {
+            foreach {kind name} [list heads "scan_in\[$index\]" tails "scan_out\[$index\]"] {
+                set box [[$block findBTerm $name] getBBox]
+                set best ""
+                set best_distance 0
+                foreach flop $flops {
+                    if {[dict exists $reserved $flop] || ($kind eq "tails" && [is_synchronizer $flop])} { continue }
+                    lassign [location_of $flop] x y
+                    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $flop
+                        set best_distance $distance
+                    }
+                }
+                dict set reserved $best 1
+                dict set $kind $index $best
+            }
+        }
+        set flops [lmap flop $flops { expr {[dict exists $reserved $flop] ? [continue] : $flop} }]
+    }
+
     set ordered [serpentine $flops $band]
     set total   [llength $ordered]
     set longest 0
@@ -185,6 +213,10 @@ foreach domain $scan_domains {
             incr tail -1
         }
 
+        if {$scan_port_ends} {
+            set members [list [dict get $heads $index] {*}$members [dict get $tails $index]]
+        }
+
         connect_port "scan_in\[$index\]" [[lindex $members 0] findITerm SI]
         for {set i 1} {$i < [llength $members]} {incr i} {
             set previous [[lindex $members [expr {$i - 1}]] findITerm QN]
@@ -206,6 +238,7 @@ close $report
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
+route_long_nets $long_net_length $long_net_layers
 repair_design
 report_setup 3_2_scan_chains
 

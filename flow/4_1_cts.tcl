@@ -23,7 +23,8 @@ estimate_parasitics -placement
 # joined to the register tree after it.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![matches_any [$master getName] $sram_masters]} { continue }
     set pin [$inst findITerm $sram_clock_pin]
     lappend sram_clocks [list $pin [[$pin getNet] getName]]
     $pin disconnect

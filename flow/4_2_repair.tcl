@@ -15,6 +15,7 @@ report_corners 4_2_before
 # ----------------------------------------------------------------------------
 repair_held_nets $held_ports 1
 estimate_wires placement
+keep_held_trees $held_ports 1
 
 # ----------------------------------------------------------------------------
 # Setup at SS
@@ -25,7 +26,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # Hold at FF
 # ----------------------------------------------------------------------------
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-repair_held_nets $held_ports
+keep_held_trees $held_ports 0
 
 # ----------------------------------------------------------------------------
 # Legalization and reports

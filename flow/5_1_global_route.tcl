@@ -24,11 +24,14 @@ report_corners 5_1_before
 # ----------------------------------------------------------------------------
 # Repair on the routes
 # ----------------------------------------------------------------------------
+# Limits first, the held nets' included, then the timing repairs with the
+# held trees kept as they are.
 global_route -start_incremental
-repair_design
+repair_held_nets $held_ports
+keep_held_trees $held_ports 1
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-repair_held_nets $held_ports
+keep_held_trees $held_ports 0
 detailed_placement
 global_route -end_incremental
 

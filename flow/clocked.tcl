@@ -33,7 +33,7 @@ proc load_clocked_stage {stage parasitics} {
     foreach {scene corner} {slow SS fast FF} {
         foreach lib [corner_libraries $corner] { read_liberty -corner $scene $lib }
     }
-    foreach lib $::block_libs { read_liberty $lib }
+    foreach {scene lib} $::block_scene_libs { read_liberty -corner $scene $lib }
     read_db $::results_dir/$stage.odb
 
     set ::clock_tree_built 1
@@ -74,6 +74,46 @@ proc repair_held_nets {ports {buffer_ports 0}} {
     set_propagated_clock [all_clocks]
 }
 
+# The held nets' trees, from each port through buffers and inverters, are
+# kept from the timing repairs that follow, which would otherwise size their
+# drivers as constants. A limits repair after the timing repairs would undo
+# them instead: it buffers again, for sharper edges, the nets that setup
+# repair had just cleared of buffers (110 ps lost on the top's global routes).
+proc held_trees {ports} {
+    set nets {}
+    set insts {}
+    set queue {}
+    foreach port $ports {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $port [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend queue [$bterm getNet]
+            }
+        }
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[$net getName] in $nets} { continue }
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+            lappend insts [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return [list $nets $insts]
+}
+
+proc keep_held_trees {ports keep} {
+    lassign [held_trees $ports] nets insts
+    set command [expr {$keep ? "set_dont_touch" : "unset_dont_touch"}]
+    if {[llength $nets]}  { $command [get_nets $nets] }
+    if {[llength $insts]} { $command [get_cells $insts] }
+    if {$keep} { puts "held trees: [llength $nets] nets and [llength $insts] buffers kept from repair" }
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree report
 # ----------------------------------------------------------------------------
@@ -95,8 +135,10 @@ proc report_clock_tree {stage} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name   [$master getName]
-        if {[$master isBlock]} {
+        if {[$master isBlock] && [matches_any $name $::sram_masters]} {
             lappend sinks [list sram [$inst getName]/$::sram_clock_pin]
+        } elseif {[$master isBlock]} {
+            lappend sinks [list block [$inst getName]/$::block_clock_pin]
         } elseif {[regexp {^(SDF|DFF|ICG)} $name] && ![string match spare_* [$inst getName]]} {
             lappend sinks [list [expr {[string match ICG* $name] ? "gate" : "flop"}] [$inst getName]/CLK]
         }
@@ -115,11 +157,11 @@ proc report_clock_tree {stage} {
             set latency [sink_latency [get_pins $pin] $scene]
             if {$latency eq ""} { continue }
             dict lappend by_kind $kind $latency
-            if {$kind ne "gate"} { lappend all $latency }
+            if {$kind in {flop sram}} { lappend all $latency }
             lappend pins [list $pin $kind $latency]
         }
         dict set by_kind registers $all
-        foreach kind {flop sram gate registers} {
+        foreach kind {flop sram gate block registers} {
             if {![dict exists $by_kind $kind]} { continue }
             set values [dict get $by_kind $kind]
             set low    [tcl::mathfunc::min {*}$values]

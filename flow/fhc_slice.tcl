@@ -6,6 +6,7 @@
 set netlist              $results_dir/1_synth.v
 set block_lefs           {}
 set block_libs           {}
+set block_scene_libs     {}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -76,6 +77,9 @@ set place_density        0.62
 set place_options        {-timing_driven}
 set setup_margin         0.0
 set routing_adjustment   0.25
+# No net of the slice is long enough to need the upper layers.
+set long_net_length      0.0
+set long_net_layers      {}
 
 # Picture in um a pixel
 set picture_resolution   0.1
@@ -86,6 +90,8 @@ set picture_resolution   0.1
 # Each chain passes one stage flop of the top at each end, so 254 flops
 # here make 256 on the tester.
 set scan_max_length      254
+# The ports lie within 110 um of every region, so chains end where they do.
+set scan_port_ends       0
 set scan_domains         {{clk SLICE_SCAN_CHAINS}}
 set synchronizer_pattern *stage1_q*
 set scan_stage_patterns  {}
@@ -104,6 +110,7 @@ set spare_kit {
 }
 set spare_flop           SDFHx1_ASAP7_75t_R
 set spare_wide_patterns  {}
+set spare_wide_gates     0
 set spare_wide_kit       {}
 
 # ----------------------------------------------------------------------------
@@ -112,7 +119,9 @@ set spare_wide_kit       {}
 # Clock buffers are LVT alone, so that every branch shifts alike between
 # corners.
 set clock_wire_layer     M5
+set sram_masters         {fakeram_*}
 set sram_clock_pin       clk
+set block_clock_pin      clk
 set sram_clock_buffer    BUFx8_ASAP7_75t_L
 set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -4,9 +4,12 @@
 # ============================================================================
 
 set netlist              $results_dir/1_synth.v
-set slice_views          [file join [file dirname $results_dir] fhc_slice views]
+# The routed slice's views, timed on its extracted wires. The clocked stages
+# read each corner's view into its own scene.
+set slice_views          [file join [file dirname $results_dir] fhc_slice views_final]
 set block_lefs           [list $slice_views/fhc_slice.lef]
 set block_libs           [list $slice_views/fhc_slice_slow.lib]
+set block_scene_libs     [list slow $slice_views/fhc_slice_slow.lib fast $slice_views/fhc_slice_fast.lib]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -94,6 +97,11 @@ set place_density        0.62
 set place_options        {-timing_driven}
 set setup_margin         0.0
 set routing_adjustment   0.25
+# The buses between the strip and the slices and the lanes run up to 400 um.
+# On M2 and M3, as global routing first put them, a 370 um bus took 700 ps
+# through twelve small buffers, where the best wire takes 125 ps.
+set long_net_length      60.0
+set long_net_layers      M4-M7
 
 # Picture in um a pixel
 set picture_resolution   0.15
@@ -102,6 +110,9 @@ set picture_resolution   0.15
 # Scan
 # ----------------------------------------------------------------------------
 set scan_max_length      256
+# All scan ports stand on the east edge, up to 440 um from a chain's region,
+# so each chain begins and ends on the flop nearest its ports.
+set scan_port_ends       1
 set scan_domains         {{clk CORE_SCAN_CHAINS} {ring_clk RING_SCAN_CHAINS}}
 set synchronizer_pattern *stage1_q*
 
@@ -126,7 +137,41 @@ set spare_kit {
 }
 set spare_flop           SDFHx1_ASAP7_75t_R
 set spare_wide_patterns  {*u_response_queue* *u_permission_cache*}
+# The 32-bit zero detect of the first A1 change takes about 13 such gates.
+set spare_wide_gates     13
 set spare_wide_kit {
     NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R NOR4xp75_ASAP7_75t_R
     NAND4xp75_ASAP7_75t_R NAND4xp75_ASAP7_75t_R NAND4xp75_ASAP7_75t_R NAND4xp75_ASAP7_75t_R
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The permission SRAMs hang on the register tree as in the slice. The slices
+# stay on the tree builder's macro tree, which balances their clock pins by
+# the insertion delay of their views.
+set clock_wire_layer     M5
+set sram_masters         {fakeram_*}
+set sram_clock_pin       clk
+set block_clock_pin      clk
+set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew         60
+set cts_ndr              root_only
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+set cts_setup_margin     5.0
+set hold_margin          6.0
+set hold_buffer_percent  10
+set held_ports           {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_setup_margin   5.0
+set route_start_slack    -10.0
+set route_iterations     64
+set fill_cells           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

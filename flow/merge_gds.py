@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--gds", action="append", default=[])
+    parser.add_argument("--block", action="append", default=[],
+                        help="GDS of a hardened block, whose top cell replaces its abstract")
     parser.add_argument("--abstract", action="append", default=[],
                         help="masters kept as their LEF view")
     parser.add_argument("--out", required=True)
@@ -32,8 +34,23 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
-    # Kit cells
+    # Hardened blocks: each block's layout is read into the design, and its
+    # cells overwrite those of the same name, its top cell first of all. Its
+    # kit cells are replaced again below, from the same GDS.
     replaced = set()
+    for path in args.block:
+        block = db.Layout()
+        block.read(path)
+        name = block.top_cell().name
+        if layout.cell(name) is None:
+            print(f"block {name} of {path} is not in the design")
+            return 1
+        block_options = db.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+        layout.read(path, block_options)
+        replaced.add(name)
+
+    # Kit cells
     for path in args.gds:
         library = db.Layout()
         library.read(path)

@@ -13,6 +13,7 @@ CONVERT      ?= convert
 SDC_fhc_slice ?= constraints/fhc_slice.func.sdc
 SDC_fhc_top   ?= constraints/fhc_top.func.sdc
 SHIFT_SDC_fhc_slice ?= constraints/fhc_slice.shift.sdc
+SHIFT_SDC_fhc_top   ?= constraints/fhc_top.shift.sdc
 
 FLOW_COMMON := flow/platform.tcl flow/checks.tcl flow/supplies.tcl
 
@@ -41,13 +42,14 @@ LEVEL_INPUTS_fhc_slice = flow/fhc_slice.tcl flow/fhc_slice_floorplan.tcl $(SDC_f
                          rtl/common/fhc_pkg.sv
 LEVEL_INPUTS_fhc_top   = flow/fhc_top.tcl flow/fhc_top_floorplan.tcl $(SDC_fhc_top) \
                          rtl/common/fhc_pkg.sv \
-                         $(BUILD)/fhc_slice/views/fhc_slice.lef $(BUILD)/fhc_slice/views/fhc_slice_slow.lib
+                         $(BUILD)/fhc_slice/views_final/fhc_slice.lef $(BUILD)/fhc_slice/views_final/fhc_slice_slow.lib \
+                         $(BUILD)/fhc_slice/views_final/fhc_slice_fast.lib
 
 # Widths of the document pictures in pixels
 DOC_WIDTH_fhc_slice := 600
 DOC_WIDTH_fhc_top   := 1400
 
-CHECK_ARGS_fhc_top := --lef $(BUILD)/fhc_slice/views/fhc_slice.lef \
+CHECK_ARGS_fhc_top := --lef $(BUILD)/fhc_slice/views_final/fhc_slice.lef \
                       --block-scan $(BUILD)/fhc_slice/reports/3_2_scan_chains.rpt
 
 define place_level
@@ -118,18 +120,27 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/merge_gds.py
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/merge_gds.py $$(GDS_BLOCKS_$(1))
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $$< --out $$@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $$(foreach lef,$(GDS_LEFS),--lef $$(lef)) $$(foreach gds,$(GDS_CELLS),--gds $$(gds)) \
+	    $$(foreach lef,$(GDS_LEFS) $$(GDS_BLOCK_LEFS_$(1)),--lef $$(lef)) $$(foreach gds,$(GDS_CELLS),--gds $$(gds)) \
+	    $$(foreach gds,$$(GDS_BLOCKS_$(1)),--block $$(gds)) \
 	    $$(foreach master,$(GDS_ABSTRACTS),--abstract $$(master)) > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1 || \
 	    { tail -20 $(BUILD)/$(1)/logs/6_final_gds.log; exit 1; }
 
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final
 $(1)-cts: $(BUILD)/$(1)/4_2_repair.odb
+$(1)-global_route: $(BUILD)/$(1)/5_1_global_route.odb
 $(1)-route: $(BUILD)/$(1)/5_3_fill.odb
 endef
 
+# The top's layout holds the routed slice's GDS in each slice instance.
+GDS_BLOCKS_fhc_top     := $(BUILD)/fhc_slice/6_final.gds
+GDS_BLOCK_LEFS_fhc_top := $(BUILD)/fhc_slice/views_final/fhc_slice.lef
+
 $(eval $(call route_level,fhc_slice))
+$(eval $(call route_level,fhc_top))
+
+fhc_top-final: $(BUILD)/fhc_top/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Partition views: $(1) level, $(2) stage, $(3) folder
@@ -176,12 +187,14 @@ fhc_slice-views_early: $(BUILD)/fhc_slice/views_early/fhc_slice.lef $(BUILD)/fhc
 place: fhc_slice-place fhc_top-place
 doc_images: doc/images/fhc_slice_placed.png doc/images/fhc_top_placed.png
 
-# The check must reject its bad case, the chain of 255 flops among its faults.
+# The check must reject its bad case, the chain of 255 flops and a spare
+# cluster of two kinds among its faults.
 check_floorplan_case:
 	@mkdir -p $(BUILD)
 	! $(PYTHON) scripts/check_floorplan.py --level fhc_slice --def tests/cases/check_floorplan_bad.def \
 	    --platform $(PLATFORM_DIR) > $(BUILD)/check_floorplan_case.rpt
 	@cat $(BUILD)/check_floorplan_case.rpt
 	grep -q "^scan chains .*FAIL.*holds 255 flops" $(BUILD)/check_floorplan_case.rpt
+	grep -q "^spare mix .*FAIL.*spare_0 lacks AOI/AO/XOR/inverter/scan flop" $(BUILD)/check_floorplan_case.rpt
 
 FORCE:

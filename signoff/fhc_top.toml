@@ -7,7 +7,7 @@ include = "signoff/fhc_top.limits.toml"
 design  = "designs/fhc_top.json"
 
 [vars]
-slice_views = "build/fhc_slice/views"
+slice_views = "build/fhc_slice/views_final"
 
 [files]
 synth = "build/fhc_top/1_synth.v"
