@@ -62,15 +62,17 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Checks run on every landing
 # ----------------------------------------------------------------------------
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench-fhc_slice bench-fhc_top early-fhc_slice early-fhc_top equiv-fhc_slice model-test vt-share-fhc_slice vt_share_case
 
+# Runs of some checks keep folders of their own, so that the whole run's
+# folder, which the top's levels check and the flat timing read, stays.
 bench-fhc_slice:
-	signoff run signoff/fhc_slice.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/fhc_slice.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/fhc_slice.function
 
 bench-fhc_top:
-	signoff run signoff/fhc_top.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/fhc_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/fhc_top.function
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -81,11 +83,12 @@ equiv-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 	$(call run_equiv_level,fhc_slice,$(BUILD)/fhc_slice/rtl.f,$(BUILD)/fhc_slice/3_3_spares.v,$(BUILD)/fhc_slice/equiv)
 
 early-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
-	signoff run signoff/fhc_slice.toml --early $(BUILD)/fhc_slice/3_3_spares.def
+	signoff run signoff/fhc_slice.toml --early $(BUILD)/fhc_slice/3_3_spares.def --out $(BUILD)/signoff/fhc_slice.early
 
 early-fhc_top: fhc_slice-views_early
 	$(MAKE) $(BUILD)/fhc_top/1_synth.v
-	signoff run signoff/fhc_top.toml --early $(BUILD)/fhc_top/1_synth.v -D slice_views=$(BUILD)/fhc_slice/views_early
+	signoff run signoff/fhc_top.toml --early $(BUILD)/fhc_top/1_synth.v -D slice_views=$(BUILD)/fhc_slice/views_early \
+	    --out $(BUILD)/signoff/fhc_top.early
 
 # SLVT share of the placed slice, and the check seen to fail on its bad case
 vt-share-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb

@@ -108,7 +108,10 @@ def read_def(path):
     for statement in section("NETS"):
         match = re.match(r"- (\S+)", statement)
         if match:
-            pins = [(a.replace("\\", ""), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)]
+            # Connections stand before the routing, whose points are also
+            # in parentheses.
+            head = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE)", statement)[0]
+            pins = [(a.replace("\\", ""), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", head)]
             design["nets"][match.group(1)] = pins
     for statement in section("SPECIALNETS"):
         design["special"] += re.findall(r"(?:ROUTED|NEW) (M\d+)", statement)
@@ -415,26 +418,63 @@ def longest_block_chain(path):
     return max(int(row[column]) for row in rows[1:])
 
 
+# Kinds that every cluster carries, by the requirements' spare list. ASAP7 has
+# no mux cell, so an AO22 with an inverter stands in for the mux.
+SPARE_KINDS = [("NAND", r"^NAND\d"), ("NOR", r"^NOR\d"), ("AOI", r"^AOI"), ("AO", r"^AO\d"),
+               ("XOR", r"^XOR"), ("inverter", r"^INV"), ("scan flop", r"^SDF")]
+WIDE_GATES = re.compile(r"^(NAND4|NOR4)")
+
+
 def check_spares(cells, masters, settings, report):
     clusters = {}
     for name, component in cells.items():
-        match = re.match(r"spare_(\d+)_", name)
+        match = re.match(r"spare_(\d+)_(\d+)$", name)
         if match:
-            clusters.setdefault(match.group(1), []).append(box_of(component, masters))
-    centers = [(sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes),
-                sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes)) for boxes in clusters.values()]
+            clusters.setdefault(match.group(1), []).append(component)
+    boxes = {key: [box_of(c, masters) for c in members] for key, members in clusters.items()}
+    centers = {key: (sum((b[0] + b[2]) / 2 for b in bs) / len(bs), sum((b[1] + b[3]) / 2 for b in bs) / len(bs))
+               for key, bs in boxes.items()}
     reach = float(settings["spare_reach"])
     far = 0
     worst = 0.0
-    logic = [c for n, c in cells.items() if not n.startswith("spare_") and c[0] != settings["tap_master"]]
-    for component in logic:
+    logic = {n: c for n, c in cells.items() if not n.startswith("spare_") and c[0] != settings["tap_master"]}
+    for component in logic.values():
         box = box_of(component, masters)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centers), default=math.inf)
+        nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centers.values()), default=math.inf)
         worst = max(worst, nearest)
         far += nearest > reach
-    report.result("spares", far == 0, "%d clusters, farthest logic cell %.1f um (most %.0f)" % (
+    report.result("spares", far == 0 and clusters, "%d clusters, farthest logic cell %.1f um (most %.0f)" % (
         len(centers), worst, reach))
+
+    # Share of the cell area, about 2% by the requirements: 1.5% to 3% passes.
+    area = lambda component: masters[component[0]]["size"][0] * masters[component[0]]["size"][1]
+    spare_area = sum(area(c) for members in clusters.values() for c in members)
+    logic_area = sum(area(c) for c in logic.values())
+    share = 100.0 * spare_area / logic_area if logic_area else 0.0
+    report.result("spare share", 1.5 <= share <= 3.0, "%.1f um2, %.2f%% of %.1f um2 of logic (about 2%%)" % (
+        spare_area, share, logic_area))
+
+    # Mix: every kind in every cluster, and enough four-input gates within
+    # reach of the logic of the first A1 change (the plan review's finding 12).
+    lacking = []
+    for key, members in sorted(clusters.items(), key=lambda item: int(item[0])):
+        kinds = {kind for kind, pattern in SPARE_KINDS for c in members if re.match(pattern, c[0])}
+        missing = [kind for kind, _ in SPARE_KINDS if kind not in kinds]
+        if missing:
+            lacking.append("spare_%s lacks %s" % (key, "/".join(missing)))
+    patterns = words(settings.get("spare_wide_patterns", "{}"))
+    needed = int(settings.get("spare_wide_gates", "0"))
+    points = [box_of(c, masters) for n, c in logic.items() if any(fnmatch.fnmatchcase(n, p) for p in patterns)]
+    near = set()
+    for key, (cx, cy) in centers.items():
+        if any(math.hypot((b[0] + b[2]) / 2 - cx, (b[1] + b[3]) / 2 - cy) <= reach for b in points):
+            near.add(key)
+    wide = sum(1 for key in near for c in clusters[key] if WIDE_GATES.match(c[0]))
+    report.result("spare mix", not lacking and wide >= needed,
+                  "%d of %d clusters with every kind %s; %d four-input NAND and NOR gates within %.0f um of %s "
+                  "(at least %d)" % (len(clusters) - len(lacking), len(clusters), " ".join(lacking[:3]), wide, reach,
+                                     " ".join(patterns) or "no change point", needed))
 
 
 def main():

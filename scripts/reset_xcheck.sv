@@ -2,6 +2,7 @@
 // reset_xcheck.sv
 // Control outputs known from reset onward
 // ============================================================================
+// The slice by default; the top with FHC_TOP defined.
 
 `timescale 1ns/1ps
 
@@ -15,6 +16,69 @@ module reset_xcheck_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+`ifdef FHC_TOP
+  // The ring clock runs at a third of the core clock here, and its reset
+  // is held for the whole of the core's.
+  logic         ring_clk = 1'b0;
+  logic         req_ready;
+  logic         rsp_valid;
+  logic         fill_ready;
+  logic         miss_valid;
+  logic         ring_rvalid;
+  logic [fhc_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  always #(3 * PERIOD / 2) ring_clk = ~ring_clk;
+
+  fhc_top u_dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (rst_n),
+    .req_valid      (1'b0),
+    .req_ready      (req_ready),
+    .req_data       (256'd0),
+    .req_last       (1'b0),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (1'b1),
+    .rsp_request_id (),
+    .rsp_status     (),
+    .rsp_inode      (),
+    .rsp_export     (),
+    .rsp_extent     (),
+    .rsp_flags      (),
+    .rsp_uid        (),
+    .rsp_gid        (),
+    .fill_valid     (1'b0),
+    .fill_ready     (fill_ready),
+    .fill_command   (3'd0),
+    .fill_key       (64'd0),
+    .fill_data      ('0),
+    .miss_valid     (miss_valid),
+    .miss_ready     (1'b1),
+    .miss_kind      (),
+    .miss_key       (),
+    .ring_valid     (1'b0),
+    .ring_write     (1'b0),
+    .ring_address   (4'd0),
+    .ring_wdata     (32'd0),
+    .ring_rvalid    (ring_rvalid),
+    .ring_rdata     (),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  localparam int CONTROLS = 5;
+  string names [CONTROLS] = '{"req_ready", "rsp_valid", "fill_ready", "miss_valid", "ring_rvalid"};
+
+  function automatic logic [CONTROLS-1:0] controls();
+    return {ring_rvalid, miss_valid, fill_ready, rsp_valid, req_ready};
+  endfunction
+`else
   logic [27:0]  scan_out;
   logic         lookup_ready;
   logic         update_ready;
@@ -29,8 +93,6 @@ module reset_xcheck_tb;
   logic         event_data_corrected;
   logic         event_data_uncorrectable;
   logic         idle;
-
-  always #(PERIOD / 2) clk = ~clk;
 
   fhc_slice u_dut (
     .clk                      (clk),
@@ -76,6 +138,7 @@ module reset_xcheck_tb;
     return {event_data_uncorrectable, event_data_corrected, event_tag_uncorrectable,
             event_tag_corrected, idle, miss_valid, result_valid, update_ready, lookup_ready};
   endfunction
+`endif
 
   // ==========================================================================
   // Sequence

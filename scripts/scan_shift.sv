@@ -2,6 +2,7 @@
 // scan_shift.sv
 // Pseudo-random shift through every scan chain
 // ============================================================================
+// The slice by default; the top with FHC_TOP defined.
 
 `timescale 1ns/1ps
 
@@ -18,6 +19,48 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
+`ifdef FHC_TOP
+  // Both clocks come from the tester's shift clock.
+  fhc_top u_dut (
+    .clk            (clk),
+    .rst_n          (1'b1),
+    .ring_clk       (clk),
+    .ring_rst_n     (1'b1),
+    .req_valid      (1'b0),
+    .req_ready      (),
+    .req_data       (256'd0),
+    .req_last       (1'b0),
+    .rsp_valid      (),
+    .rsp_ready      (1'b1),
+    .rsp_request_id (),
+    .rsp_status     (),
+    .rsp_inode      (),
+    .rsp_export     (),
+    .rsp_extent     (),
+    .rsp_flags      (),
+    .rsp_uid        (),
+    .rsp_gid        (),
+    .fill_valid     (1'b0),
+    .fill_ready     (),
+    .fill_command   (3'd0),
+    .fill_key       (64'd0),
+    .fill_data      ('0),
+    .miss_valid     (),
+    .miss_ready     (1'b1),
+    .miss_kind      (),
+    .miss_key       (),
+    .ring_valid     (1'b0),
+    .ring_write     (1'b0),
+    .ring_address   (4'd0),
+    .ring_wdata     (32'd0),
+    .ring_rvalid    (),
+    .ring_rdata     (),
+    .scan_en        (1'b1),
+    .test_mode      (1'b1),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+`else
   fhc_slice u_dut (
     .clk                      (clk),
     .rst_n                    (1'b1),
@@ -48,6 +91,7 @@ module scan_shift_tb;
     .event_data_uncorrectable (),
     .idle                     ()
   );
+`endif
 
   // ==========================================================================
   // Patterns
