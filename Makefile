@@ -24,19 +24,25 @@ design_list = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json $(2))
 SLICE_RTL := $(call design_list,fhc_slice,rtl)
 TOP_RTL   := $(call design_list,fhc_top,rtl)
 
-# Hardened blocks that the top keeps as instances, with their slow view once built
-# The routed slice's view once built, else the one written at global placement
-SLICE_VIEW     := $(firstword $(wildcard $(BUILD)/fhc_slice/views_final/fhc_slice_slow.lib $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib))
+# Hardened blocks that the top keeps as instances, with the slow view that
+# its synthesis reads: the routed slice's, or with SLICE_VIEWS=views_early
+# the one written at the slice's global placement, for the early check.
+SLICE_VIEWS    ?= views_final
+SLICE_VIEW     := $(BUILD)/fhc_slice/$(SLICE_VIEWS)/fhc_slice_slow.lib
 BLOCKS_fhc_slice :=
-BLOCKS_fhc_top   := fhc_slice$(if $(wildcard $(SLICE_VIEW)),=$(SLICE_VIEW))
+BLOCKS_fhc_top   := fhc_slice=$(SLICE_VIEW)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # A stage is redone when the content of its inputs changes: each stage
 # depends on a stamp that is rewritten only then.
-$(STAMPS)/%.synth: FORCE
-	@scripts/content_stamp.sh $@ $(call design_list,$*,rtl) constraints/$*.func.sdc tools/synth.tcl designs/$*.json $(wildcard $(SLICE_VIEW))
+SYNTH_VIEWS_fhc_slice :=
+SYNTH_VIEWS_fhc_top   := $(SLICE_VIEW)
+
+.SECONDEXPANSION:
+$(STAMPS)/%.synth: FORCE $$(SYNTH_VIEWS_$$*)
+	@scripts/content_stamp.sh $@ $(call design_list,$*,rtl) constraints/$*.func.sdc tools/synth.tcl designs/$*.json $(SYNTH_VIEWS_$*)
 
 $(BUILD)/%/1_synth.v: $(STAMPS)/%.synth
 	@mkdir -p $(BUILD)/$*/logs
@@ -86,7 +92,7 @@ early-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 	signoff run signoff/fhc_slice.toml --early $(BUILD)/fhc_slice/3_3_spares.def --out $(BUILD)/signoff/fhc_slice.early
 
 early-fhc_top: fhc_slice-views_early
-	$(MAKE) $(BUILD)/fhc_top/1_synth.v
+	$(MAKE) $(BUILD)/fhc_top/1_synth.v SLICE_VIEWS=views_early
 	signoff run signoff/fhc_top.toml --early $(BUILD)/fhc_top/1_synth.v -D slice_views=$(BUILD)/fhc_slice/views_early \
 	    --out $(BUILD)/signoff/fhc_top.early
 
@@ -100,3 +106,27 @@ vt_share_case:
 ci: model-test vt_share_case vt-share-fhc_slice check_floorplan_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
 
 test: ci
+
+# ----------------------------------------------------------------------------
+# Whole sign-off and every result
+# ----------------------------------------------------------------------------
+# One whole sign-off run at a time, the slice first, since the top's levels
+# check reads the slice's run. The top's flat timing reads both runs.
+.PHONY: signoff-fhc_slice signoff-fhc_top results
+
+signoff-fhc_slice: fhc_slice-final
+	signoff run signoff/fhc_slice.toml
+
+signoff-fhc_top: fhc_top-final
+	signoff run signoff/fhc_top.toml
+
+# Every result from the committed files: layouts, views, pictures, both
+# whole sign-off runs and the project's own checks. Each step is its own
+# make call, so that each reads what the one before it wrote.
+results:
+	$(MAKE) fhc_slice-final
+	$(MAKE) fhc_top-final
+	$(MAKE) fhc_slice-place fhc_top-place doc_images
+	$(MAKE) signoff-fhc_slice
+	$(MAKE) signoff-fhc_top
+	$(MAKE) fhc_slice-checks fhc_top-checks

@@ -51,8 +51,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Resets
 # ----------------------------------------------------------------------------
 # Both resets are asynchronous and enter through synchronisers; rst_n also
-# gates the west and north handshakes directly.
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
+# gates the west and north handshakes directly. The tester holds both still
+# while it shifts, so each has one shift period; on a path to an output that
+# leaves the 5 ns that the output's budget does not take.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 9000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -88,7 +90,27 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_rvalid ring_rdata*}]
 # ----------------------------------------------------------------------------
 # East edge: scan
 # ----------------------------------------------------------------------------
-set_input_delay {*}$core_outside -max 5000 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The ring domain's two chains take the ports after the core domain's 68
+# (the package's CORE_SCAN_CHAINS and RING_SCAN_CHAINS) and are timed on
+# ring_clk; every other chain, and the enables, on clk.
+set core_scan_in  {}
+set core_scan_out {}
+set ring_scan_in  {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 182} {incr chain} {
+    if {$chain == 68 || $chain == 69} {
+        lappend ring_scan_in "scan_in\[$chain\]"
+        lappend ring_scan_out "scan_out\[$chain\]"
+    } else {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+set_input_delay {*}$core_outside -max 5000 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_output_delay {*}$core_outside -max 5000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 5000 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 5000 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]

@@ -238,7 +238,6 @@ close $report
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
-route_long_nets $long_net_length $long_net_layers
 repair_design
 report_setup 3_2_scan_chains
 

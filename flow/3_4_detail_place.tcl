@@ -10,7 +10,6 @@ load_stage 3_3_spares
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-route_long_nets $long_net_length $long_net_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -25,12 +25,25 @@ report_corners 5_1_before
 # Repair on the routes
 # ----------------------------------------------------------------------------
 # Limits first, the held nets' included, then the timing repairs with the
-# held trees kept as they are.
+# held trees kept as they are. A second setup pass runs on the routes that
+# the first left.
+if {$route_area_per_period ne ""} {
+    set_opt_config -area_per_period $route_area_per_period
+}
 global_route -start_incremental
 repair_held_nets $held_ports
 keep_held_trees $held_ports 1
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+keep_held_trees $held_ports 0
+detailed_placement
+global_route -end_incremental
+
+estimate_wires global_routing
+report_corners 5_1_first_pass
+global_route -start_incremental
+keep_held_trees $held_ports 1
+repair_timing -setup -setup_margin $route_setup_margin
 keep_held_trees $held_ports 0
 detailed_placement
 global_route -end_incremental

@@ -77,9 +77,6 @@ set place_density        0.62
 set place_options        {-timing_driven}
 set setup_margin         0.0
 set routing_adjustment   0.25
-# No net of the slice is long enough to need the upper layers.
-set long_net_length      0.0
-set long_net_layers      {}
 
 # Picture in um a pixel
 set picture_resolution   0.1
@@ -144,5 +141,6 @@ set held_ports           {scan_en test_mode}
 # Setup repair on the global routes aims past zero for the detailed wires.
 set route_setup_margin   5.0
 set route_start_slack    -10.0
+set route_area_per_period {}
 set route_iterations     64
 set fill_cells           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -34,6 +34,7 @@ set column_width         31.0
 set perm_master          fakeram_256x64
 set perm_pattern         *u_permission_cache*
 set sram_halo            2.0
+set sram_stack_gap       0.27
 
 set clock_port           clk
 set pin_layer            M5
@@ -97,11 +98,6 @@ set place_density        0.62
 set place_options        {-timing_driven}
 set setup_margin         0.0
 set routing_adjustment   0.25
-# The buses between the strip and the slices and the lanes run up to 400 um.
-# On M2 and M3, as global routing first put them, a 370 um bus took 700 ps
-# through twelve small buffers, where the best wire takes 125 ps.
-set long_net_length      60.0
-set long_net_layers      M4-M7
 
 # Picture in um a pixel
 set picture_resolution   0.15
@@ -173,5 +169,9 @@ set held_ports           {scan_en test_mode}
 # ----------------------------------------------------------------------------
 set route_setup_margin   5.0
 set route_start_slack    -10.0
+# Setup repair on the global routes stopped where 1% of the period was worth
+# 2.7% of area (RSZ-9933), with the top at 40% of its core. At 10% it closed
+# to within 5 ps in a second pass, from -31 ps after the first.
+set route_area_per_period 10
 set route_iterations     64
 set fill_cells           {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -38,11 +38,13 @@ if {[llength $srams] != 4} {
 set sram_master [[ord::get_db] findMaster $perm_master]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# Stacked from the south edge, in name order
+# Stacked from the south edge, in name order, each a row above the one
+# below, since an SRAM's top M4 pin otherwise lies too close to the next
+# one's M4 obstruction for the router to reach it without a spacing fault.
 set y $core_lly
 foreach sram $srams {
     place_macro -macro_name $sram -location [list $core_llx $y] -orientation MY
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_stack_gap}]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of a placed DEF
+# Layout picture of a placed or routed DEF
 # ============================================================================
 
 source [file join [file dirname [info script]] platform.tcl]
@@ -9,12 +9,18 @@ source $flow_dir/$level.tcl
 read_physical_libraries
 read_def $::env(DEF_FILE)
 
-# Cells and macros only
+# Cells and macros, and with PICTURE_CLOCK set the clock tree's wires
+set clock [expr {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)}]
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    lappend hidden -display_option [list Layers/$layer false]
+if {!$clock} {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
 }
-foreach kind {Signal Clock Power Ground} {
+foreach kind {Signal Power Ground} {
     lappend hidden -display_option [list Nets/$kind false]
+}
+if {!$clock} {
+    lappend hidden -display_option [list Nets/Clock false]
 }
 save_image -resolution $picture_resolution {*}$hidden $::env(PNG_FILE)

@@ -101,40 +101,6 @@ proc matches_any {name patterns} {
     return 0
 }
 
-# Signal nets whose pins span at least the given length (half perimeter, um)
-# are routed on the given layers, which have a third to half the resistance
-# of M2 and M3. Buffers that repairs put on such a net take its layers over.
-proc route_long_nets {length layers} {
-    if {$layers eq ""} { return 0 }
-    set limit [ord::microns_to_dbu $length]
-    set long {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} { continue }
-            lassign [$inst getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-        if {[llength $xs] < 2} { continue }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span >= $limit} { lappend long [$net getName] }
-    }
-    if {[llength $long] > 0} {
-        set_net_routing -layers $layers [get_nets $long]
-    }
-    puts "long nets: [llength $long] nets of $length um or more routed on $layers"
-    return [llength $long]
-}
-
 proc save_stage {stage} {
     write_db $::results_dir/$stage.odb
 }

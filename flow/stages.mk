@@ -127,6 +127,22 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/merge_gds.py $$(GDS_BL
 	    $$(foreach master,$(GDS_ABSTRACTS),--abstract $$(master)) > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1 || \
 	    { tail -20 $(BUILD)/$(1)/logs/6_final_gds.log; exit 1; }
 
+$(BUILD)/$(1)/$(1)_final.png: $(BUILD)/$(1)/6_final.def flow/picture.tcl
+	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF_FILE=$$< PNG_FILE=$$@ PICTURE_CLOCK=1 QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/logs/picture_final.log 2>&1
+
+doc/images/$(1)_final.png: $(BUILD)/$(1)/$(1)_final.png
+	@mkdir -p doc/images
+	$(CONVERT) $$< -resize $$(DOC_WIDTH_$(1))x -colors 64 PNG8:$$@
+
+# Outline, spares, chains and SLVT share of the final layout
+.PHONY: $(1)-layout_checks
+$(1)-layout_checks: $(BUILD)/$(1)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/6_final.def \
+	    --platform $(PLATFORM_DIR) $$(CHECK_ARGS_$(1)) --report $(BUILD)/$(1)/reports/6_final_check_floorplan.rpt
+	$(PYTHON) scripts/vt_share.py $(BUILD)/$(1)/6_final.def
+
 .PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final
 $(1)-cts: $(BUILD)/$(1)/4_2_repair.odb
 $(1)-global_route: $(BUILD)/$(1)/5_1_global_route.odb
@@ -179,13 +195,30 @@ fhc_slice-final: $(BUILD)/fhc_slice/6_final.gds $(BUILD)/fhc_slice/views_final/f
                  $(BUILD)/fhc_slice/views_final/fhc_slice_slow.lib $(BUILD)/fhc_slice/views_final/fhc_slice_typical.lib \
                  $(BUILD)/fhc_slice/views_final/fhc_slice_fast.lib
 
+# Hand-off set of the slice, for the top and for integration: abstract LEF,
+# Liberty at each corner (each written in a session of its own from the
+# constraints without set_driving_cell), netlist, parasitics, constraints and
+# GDS, with a list of their checksums.
+HANDOFF_fhc_slice := $(BUILD)/fhc_slice/handoff
+.PHONY: fhc_slice-handoff
+fhc_slice-handoff: fhc_slice-final
+	@rm -rf $(HANDOFF_fhc_slice) && mkdir -p $(HANDOFF_fhc_slice)
+	cp $(BUILD)/fhc_slice/views_final/fhc_slice.lef $(BUILD)/fhc_slice/views_final/fhc_slice_*.lib \
+	   $(BUILD)/fhc_slice/views_final/fhc_slice_views.sdc $(HANDOFF_fhc_slice)/
+	cp $(BUILD)/fhc_slice/6_final.v $(HANDOFF_fhc_slice)/fhc_slice.v
+	cp $(BUILD)/fhc_slice/6_final.spef $(HANDOFF_fhc_slice)/fhc_slice.spef
+	cp $(BUILD)/fhc_slice/6_final.gds $(HANDOFF_fhc_slice)/fhc_slice.gds
+	cp $(SDC_fhc_slice) $(SHIFT_SDC_fhc_slice) $(HANDOFF_fhc_slice)/
+	cd $(HANDOFF_fhc_slice) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+
 .PHONY: fhc_slice-views_early
 fhc_slice-views_early: $(BUILD)/fhc_slice/views_early/fhc_slice.lef $(BUILD)/fhc_slice/views_early/fhc_slice_slow.lib \
                        $(BUILD)/fhc_slice/views_early/fhc_slice_typical.lib $(BUILD)/fhc_slice/views_early/fhc_slice_fast.lib
 
 .PHONY: place doc_images check_floorplan_case FORCE
 place: fhc_slice-place fhc_top-place
-doc_images: doc/images/fhc_slice_placed.png doc/images/fhc_top_placed.png
+doc_images: doc/images/fhc_slice_placed.png doc/images/fhc_top_placed.png \
+            doc/images/fhc_slice_final.png doc/images/fhc_top_final.png
 
 # The check must reject its bad case, the chain of 255 flops and a spare
 # cluster of two kinds among its faults.

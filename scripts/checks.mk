@@ -85,8 +85,8 @@ endef
 $(eval $(call level_checks,fhc_slice))
 $(eval $(call level_checks,fhc_top))
 
-fhc_slice-checks: fhc_slice-reset_xcheck fhc_slice-scan_shift fhc_slice-clock_tree
-fhc_top-checks: fhc_top-reset_xcheck fhc_top-scan_shift fhc_top-flat_timing
+fhc_slice-checks: fhc_slice-layout_checks fhc_slice-reset_xcheck fhc_slice-scan_shift fhc_slice-clock_tree
+fhc_top-checks: fhc_top-layout_checks fhc_top-reset_xcheck fhc_top-scan_shift fhc_top-flat_timing
 
 # ----------------------------------------------------------------------------
 # Clock tree of the slice
@@ -142,3 +142,15 @@ $(eval $(call flat_corner,shift,fast,FF))
 fhc_top-flat_timing:
 	@failed=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory fhc_top-flat_timing-$$run || failed=1; done; \
 	    exit $$failed
+
+# The flat timing must fail on its bad input: the functional constraints with
+# the core clock at 600 ps, which no path of the block meets.
+.PHONY: flat_timing_case
+flat_timing_case:
+	@mkdir -p $(FLAT_OUT)
+	@sed 's/^create_clock -name clk -period 888 /create_clock -name clk -period 600 /' constraints/fhc_top.func.sdc \
+	    > $(FLAT_OUT)/bad_period.sdc
+	@grep -q "period 600 " $(FLAT_OUT)/bad_period.sdc
+	! $(MAKE) --no-print-directory fhc_top-flat_timing-func-slow FLAT_SDC_func=$(FLAT_OUT)/bad_period.sdc \
+	    FLAT_OUT=$(FLAT_OUT)/bad
+	grep -q "^flat_timing FAIL: func slow: setup WNS -" $(FLAT_OUT)/bad/func_slow.log
