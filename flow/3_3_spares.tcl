@@ -60,22 +60,47 @@ foreach key [lsort -dictionary [dict keys $members]] {
     lappend clusters [list [expr {$sum_x / $n}] [expr {$sum_y / $n}] [expr {$wide * 4 >= $n}]]
 }
 
-proc out_of_reach {cells clusters reach} {
+# Points to reach: every logic cell, and where spare_port_points is set
+# every signal pin of the block and of its SRAMs, since the port and hold
+# buffers that repair adds later stand there.
+set points [lmap inst $logic { center_of $inst }]
+if {$spare_port_points} {
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} { continue }
+        set box [$bterm getBBox]
+        # Pulled onto the core, where a buffer can stand
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        lappend points [list $x $y]
+    }
+    # SRAM pins, where hold repair puts its buffers
+    foreach inst [$block getInsts] {
+        if {![matches_any [[$inst getMaster] getName] $sram_masters]} { continue }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} { continue }
+            set box [$iterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+
+proc out_of_reach {points clusters reach} {
     set far {}
-    foreach inst $cells {
-        lassign [center_of $inst] x y
+    foreach point $points {
+        lassign $point x y
         set near 0
         foreach cluster $clusters {
             lassign $cluster cx cy
             if {hypot($x - $cx, $y - $cy) <= $reach} { set near 1; break }
         }
-        if {!$near} { lappend far $inst }
+        if {!$near} { lappend far $point }
     }
     return $far
 }
 
-while {[llength [set far [out_of_reach $logic $clusters $reach]]] > 0} {
-    lassign [center_of [lindex $far 0]] x y
+while {[llength [set far [out_of_reach $points $clusters $reach]]] > 0} {
+    lassign [lindex $far 0] x y
     lappend clusters [list $x $y 0]
 }
 

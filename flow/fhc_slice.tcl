@@ -99,6 +99,8 @@ set scan_stage_patterns  {}
 # ASAP7 has no mux cell, so AO22 with an inverter stands in for one.
 set spare_area_share     0.02
 set spare_reach          20.0
+# The slice's port buffers stand within reach of the cells' clusters.
+set spare_port_points    0
 set spare_kit {
     NAND2x1_ASAP7_75t_R  NAND3x1_ASAP7_75t_R  NAND4xp75_ASAP7_75t_R
     NOR2x1_ASAP7_75t_R   NOR3x1_ASAP7_75t_R   NOR4xp75_ASAP7_75t_R

@@ -125,6 +125,10 @@ set stage_flop_inset     3.0
 # 32-bit zero detect fits in one metal change.
 set spare_area_share     0.02
 set spare_reach          20.0
+# The port buffers added behind the tree stood up to 39 um, and hold buffers
+# at the permission SRAMs' pins 21 um, from the clusters placed for the cells
+# alone, so the block's and the SRAMs' pins count as points to reach.
+set spare_port_points    1
 set spare_kit {
     NAND2x1_ASAP7_75t_R  NAND3x1_ASAP7_75t_R  NAND4xp75_ASAP7_75t_R
     NOR2x1_ASAP7_75t_R   NOR3x1_ASAP7_75t_R   NOR4xp75_ASAP7_75t_R

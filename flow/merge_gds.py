@@ -4,7 +4,9 @@
 # ============================================================================
 
 import argparse
+import os
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -36,7 +38,10 @@ def main():
 
     # Hardened blocks: each block's layout is read into the design, and its
     # cells overwrite those of the same name, its top cell first of all. Its
-    # kit cells are replaced again below, from the same GDS.
+    # kit cells are replaced again below, from the same GDS. Via cells are
+    # named by their cuts, not their enclosures, so a block's via may carry
+    # the name of a different via of the design: the block's own vias are
+    # renamed first, so that neither takes the other's place.
     replaced = set()
     for path in args.block:
         block = db.Layout()
@@ -45,9 +50,18 @@ def main():
         if layout.cell(name) is None:
             print(f"block {name} of {path} is not in the design")
             return 1
-        block_options = db.LoadLayoutOptions()
-        block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-        layout.read(path, block_options)
+        renamed = 0
+        for cell in block.each_cell():
+            if cell.name.upper().startswith("VIA"):
+                cell.name = f"{name}_{cell.name}"
+                renamed += 1
+        with tempfile.TemporaryDirectory() as folder:
+            copy = os.path.join(folder, "block.gds")
+            block.write(copy)
+            block_options = db.LoadLayoutOptions()
+            block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+            layout.read(copy, block_options)
+        print(f"block {name}: {renamed} via cells renamed")
         replaced.add(name)
 
     # Kit cells
@@ -70,7 +84,11 @@ def main():
     if missing:
         print("cells without GDS: " + " ".join(sorted(set(missing))))
 
-    layout.write(args.out)
+    # Without timestamps the same layout gives the same file, so a rebuilt
+    # block still matches the GDS that its sign-off run read.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"wrote {args.out}: {len(replaced)} cells from GDS, "
           f"{len(args.abstract)} abstract, {len(missing)} missing")
     return 1 if missing else 0

@@ -46,6 +46,27 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous and enter through reset synchronisers"
 
+# Between the core clock and the ring clock (interface datasheet, key and
+# counter crossings)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_event_counters.acknowledge_q", "u_key_control.acknowledge_q", "u_key_control.key_loaded_q",
+          "u_key_control.request_q", "u_ring_registers.acknowledge_q", "u_ring_registers.request_q",
+          "u_ring_registers.snapshot_request_q"]
+reason = "one-bit handshake levels, each into a two-flop synchroniser of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_event_counters.counter_values"]
+to     = ["u_ring_registers.count_copy_q"]
+reason = "counter snapshot, held by the core until the ring side's request is acknowledged; the copy is enabled from the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_registers.committed_key_q"]
+to     = ["u_key_control.key"]
+reason = "committed key, held by the ring side while a key request or commit is open; the core loads it on the synchronised request or acknowledge"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
