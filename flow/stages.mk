@@ -119,9 +119,12 @@ $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 	    { tail -20 $(BUILD)/$(1)/logs/6_1_final.log; exit 1; }
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+	@test -f $$@
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/merge_gds.py $$(GDS_BLOCKS_$(1))
-	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $$< --out $$@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+# The final stage writes the database and the DEF together; the GDS follows
+# the database, so that it is merged again after every final stage.
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def flow/merge_gds.py $$(GDS_BLOCKS_$(1))
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/6_final.def --out $$@ --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $$(foreach lef,$(GDS_LEFS) $$(GDS_BLOCK_LEFS_$(1)),--lef $$(lef)) $$(foreach gds,$(GDS_CELLS),--gds $$(gds)) \
 	    $$(foreach gds,$$(GDS_BLOCKS_$(1)),--block $$(gds)) \
 	    $$(foreach master,$(GDS_ABSTRACTS),--abstract $$(master)) > $(BUILD)/$(1)/logs/6_final_gds.log 2>&1 || \

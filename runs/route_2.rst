@@ -69,6 +69,18 @@ from the paths (``report_failing_paths``) and the repair logs.
      - Those ports are timed on ``ring_clk``; in shift mode ``rst_n`` has one
        shift period.
      - shift setup +599 ps
+   * - The first whole sign-off run of the top (``signoff_fhc_top_1``) found a
+       VDD-VSS short and 27,000 M4 faults: the slice's via
+       ``VIA45_1_2_58_58`` (M4 of 120 x 96 nm) had replaced the top's via of
+       that name (104 x 24 nm) in the merged GDS.
+     - The merge renames the block's via cells after the block.
+     - none on timing
+   * - Port buffers and hold buffers at the permission SRAMs' pins stood up
+       to 39 um from a spare cluster, since they come after the spares.
+     - At the top the clusters also reach the block's and the SRAMs' pins.
+     - farthest cell 19.0 um
+
+The table below is from the build after all of these changes.
 
 3 Results
 =========
@@ -92,40 +104,41 @@ them.
      - +32.4
      - +6.9
      - 232.2 to 260.0, 27.8
-     - +2.5
-     - +5.3
-     - 362.5 to 394.8, 32.3
+     - +2.2
+     - +4.8
+     - 352.5 to 381.2, 28.7
    * - Global route, first setup pass
      - +28.1
      - +9.8
      -
-     - +6.0
-     - +6.5
+     - +7.8
+     - +6.4
      -
    * - Global route
      - +19.7
      - +9.6
      - 241.8 to 273.0, 31.2
-     - +6.0
-     - +6.5
-     - 401.8 to 448.8, 47.1
+     - +7.8
+     - +6.4
+     - 382.5 to 428.5, 46.0
    * - Final, extracted
      - +24.5
      - +7.2
      - 227.4 to 254.2, 26.8
-     - +17.7
-     - +6.2
-     - 366.4 to 406.6, 40.2
+     - +15.6
+     - +4.9
+     - 356.8 to 394.2, 37.4
    * - Final, shift mode (setup; hold at SS, FF)
      - +4,436.5
      - +27.2, +7.2
      -
-     - +599.1
-     - +19.8, +6.2
+     - +604.3
+     - +18.2, +4.9
      -
 
-The slices' clock pins sit at 140 to 143 ps at the top at SS, so with the
-slice's own 227 to 254 ps its flops are clocked in step with the top's. The
+The slices' clock pins sit at 145 to 148 ps at the top at SS, so with the
+slice's own 227 to 254 ps its flops are clocked in step with the top's
+(372 to 402 ps against 357 to 394 ps). The
 detailed router left no fault on either level, and neither level has an
 antenna fault by the router's check (the kit has no antenna rules). The top
 synthesized to 47,373 cells.
