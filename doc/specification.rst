@@ -270,12 +270,16 @@ its cause.
 7 Clock tree, power and layers
 ==============================
 
-``clk`` enters at the centre of the north edge. A balanced trunk reaches the
-four slice clock pins in at most 200 ps and each slice's own tree reaches its
-flops and SRAMs in at most 300 ps, so insertion stays under 500 ps against the
-limit of 595, and under 300 ps inside a slice against 350. Skew is planned at
-60 ps in a slice (limit 80) and 80 ps block-wide (limit 100). The top's own
-registers are balanced to the slices' latency.
+``clk`` enters at the centre of the north edge. The tree builder balances the
+four slice clock pins by the insertion delay that the slice's timing view
+states, and the permission SRAMs hang on leaf-level buffers of the register
+tree, since on the macro tree they were clocked well ahead of the flops. On
+the final layouts (record ``route_2.rst``) the slice's own tree reaches its
+flops and SRAMs in 227 to 254 ps at SS (limit 350), the slice clock pins sit
+at 145 to 148 ps at the top, and the top's own flops and SRAMs at 357 to 394
+ps, so the slices' flops at 372 to 402 ps are in step with the top's. The
+flat clock check measures insertion and skew block-wide (limits 595 and 100
+ps, record ``own_checks_2.rst``).
 
 The slice routes on M1 to M6 and brings its supplies out as M6 straps. The top
 routes on M1 to M7 and joins the slices from M7. SRAM supply pins on M4 are
@@ -287,6 +291,10 @@ and 1.5% at the top, with the SRAMs taken at 3 mW (256x64) and 5 mW (256x128).
 
 Scan flops replace plain flops after the floorplan, and chains are stitched by
 location after global placement, at most 256 flops and one clock domain a chain.
+All scan pins of the top stand on its east edge, up to 440 um from a chain's
+region, so each top chain starts and ends on the flop nearest its two ports and
+the long hops run between flops, with a whole cycle. The ring domain's chains
+take ``scan_in[68]`` and ``[69]`` and are timed on ``ring_clk``.
 The chain counts follow from the flop counts: 28 chains a slice, 68 in the top's
 core domain and 2 in the ring domain, 182 ``scan_in`` and ``scan_out`` pins in
 all. Each slice chain passes a plain flop in the top at both ends, beside the
@@ -295,7 +303,8 @@ east scan pins. The four flops of the reset synchronisers stay off the chains.
 Spare clusters of about 2% of cell area (NAND and NOR of two to four inputs, AOI
 and AO, XOR, AO22 with an inverter in place of a mux, inverters and scan flops)
 are placed after global placement so that every logic cell is within 20 um of
-one. The clusters along the response path carry four-input NAND and NOR gates for
+one. At the top the clusters also reach the block's and the SRAMs' pins, where
+repair adds port and hold buffers after the spares. The clusters along the response path carry four-input NAND and NOR gates for
 the first A1 change, a 32-bit zero detect of about 13 gates.
 
 A1 is a metal-only respin from the A0 database with two changes, each under 30

@@ -122,7 +122,7 @@ fhc_top-flat_timing-$(1)-$(2):
 	@mkdir -p $(FLAT_OUT)
 	@PLATFORM_DIR=$(PLATFORM_DIR) LIB_CORNER=$(3) CORNER_NAME=$(2) MODE=$(1) SDC_FILE=$$(FLAT_SDC_$(1)) \
 	TOP_NETLIST=$(SIGNOFF_OUT_fhc_top)/layout/final.v SLICE_NETLIST=$(SIGNOFF_OUT_fhc_slice)/layout/final.v \
-	TOP_SPEF=$(SIGNOFF_OUT_fhc_top)/parasitics/$(2).spef SLICE_SPEF=$(SIGNOFF_OUT_fhc_slice)/parasitics/$(2).spef \
+	TOP_SPEF=$(SIGNOFF_OUT_fhc_top)/parasitics/$(3).spef SLICE_SPEF=$(SIGNOFF_OUT_fhc_slice)/parasitics/$(3).spef \
 	SLICE_PATTERN='u_slice*' REPORT=$(FLAT_OUT)/$(1)_$(2).rpt \
 	INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	$$(call run_pnr,scripts/flat_timing.tcl,$(FLAT_OUT)/$(1)_$(2).log); \

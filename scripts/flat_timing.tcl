@@ -20,6 +20,7 @@ set lib_corner   $::env(LIB_CORNER)
 set corner_name  $::env(CORNER_NAME)
 set mode         $::env(MODE)
 set report_file  $::env(REPORT)
+file delete -force $report_file
 set measure_tree [expr {$mode eq "func" && $lib_corner eq "SS"}]
 
 foreach name {SDC_FILE TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF} {
@@ -51,7 +52,11 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design fhc_top
 
-set slices [lsort -dictionary [get_full_name [get_cells $::env(SLICE_PATTERN)]]]
+set slices {}
+foreach cell [get_cells $::env(SLICE_PATTERN)] {
+    lappend slices [get_full_name $cell]
+}
+set slices [lsort -dictionary $slices]
 if {[llength $slices] != 4} {
     puts "flat_timing FAIL: [llength $slices] slice instances match $::env(SLICE_PATTERN), not 4"
     exit 1
@@ -63,18 +68,41 @@ foreach slice $slices {
     }
 }
 
+# The port budgets count from the mean clock arrival of the built tree, so
+# the constraints are read once more after the parasitics.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
 foreach slice $slices {
     read_spef -path $slice $::env(SLICE_SPEF)
 }
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Every net of both levels must have its parasitics, or the timing is that
-# of ideal wires.
-tee -variable missing -quiet {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $missing -> unannotated]} {
+# of ideal wires. Outputs left open (spare gates, unused carries) drive no
+# wire and are not counted.
+tee -variable missing -quiet {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found \d+ partially} $missing -> listed names]} {
     puts "flat_timing FAIL: the parasitic annotation report could not be read"
+    exit 1
+}
+set unannotated 0
+set open_outputs 0
+foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {[llength $loads] == 0} {
+        incr open_outputs
+    } else {
+        incr unannotated
+    }
+}
+if {$unannotated + $open_outputs != $listed} {
+    puts "flat_timing FAIL: $listed unannotated drivers reported, [expr {$unannotated + $open_outputs}] read"
     exit 1
 }
 
@@ -87,8 +115,8 @@ set tns   [sta::total_negative_slack -max]
 
 set out [open $report_file w]
 puts $out [format "flat timing, mode %s, corner %s (%s libraries)" $mode $corner_name $lib_corner]
-puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; %d unannotated drivers" \
-    $setup $tns $hold $unannotated]
+puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; %d drivers of wires without parasitics, %d open outputs" \
+    $setup $tns $hold $unannotated $open_outputs]
 close $out
 tee -file $report_file -append -quiet {report_checks -path_delay max -group_path_count 5 -format end}
 tee -file $report_file -append -quiet {report_checks -path_delay min -group_path_count 5 -format end}
@@ -106,11 +134,15 @@ set figures [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $m
 # ----------------------------------------------------------------------------
 # Late arrival of the rising edge at each sink without the derates, so that
 # the spread is the tree's own. Spare flops are unclocked by design.
+# A sink on another clock (the ring registers) gives "other".
 proc rise_arrival {pin} {
     tee -variable text -quiet [list report_arrival -digits 3 $pin]
     set head "(clk ^) r "
     set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    if {$at < 0} {
+        return [expr {[regexp {\(\S+ \^\) r } $text] ? "other" : ""}]
+    }
+    if {[scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
         return ""
     }
     return $late
@@ -133,11 +165,16 @@ if {$measure_tree} {
     }
     set arrivals [dict create top {} slice {}]
     set unclocked {}
+    set other_clock 0
     set latest   {"" -1e9}
     set earliest {"" 1e9}
     foreach sink $sinks {
         lassign $sink where pin
         set arrival [rise_arrival [get_pins $pin]]
+        if {$arrival eq "other"} {
+            incr other_clock
+            continue
+        }
         if {$arrival eq ""} {
             lappend unclocked $pin
             continue
@@ -161,8 +198,10 @@ if {$measure_tree} {
     }
     set insertion [lindex $latest 1]
     set skew      [expr {$insertion - [lindex $earliest 1]}]
-    puts $out [format "%-9s %7d %9.1f %9.1f %9.1f" block [expr {[llength $sinks] - [llength $unclocked]}] \
+    set counted   [expr {[llength $sinks] - [llength $unclocked] - $other_clock}]
+    puts $out [format "%-9s %7d %9.1f %9.1f %9.1f" block $counted \
         [lindex $earliest 1] $insertion $skew]
+    puts $out "$other_clock sinks on other clocks, not counted"
     puts $out "latest sink   [lindex $latest 0]"
     puts $out "earliest sink [lindex $earliest 0]"
     close $out
@@ -176,7 +215,7 @@ if {$measure_tree} {
         lappend failures [format "skew %.1f ps above %s ps" $skew $::env(SKEW_LIMIT)]
     }
     append figures [format "; clock insertion %.1f ps (limit %s), skew %.1f ps (limit %s) over %d sinks" \
-        $insertion $::env(INSERTION_LIMIT) $skew $::env(SKEW_LIMIT) [expr {[llength $sinks] - [llength $unclocked]}]]
+        $insertion $::env(INSERTION_LIMIT) $skew $::env(SKEW_LIMIT) $counted]
 }
 
 # ----------------------------------------------------------------------------
