@@ -42,6 +42,9 @@ proc load_clocked_stage {stage parasitics} {
     set_parasitic_model
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use_cells
+    if {$::keep_port_buffers} {
+        set_opt_config -keep_port_buffers 1
+    }
     estimate_wires $parasitics
     read_constraints $::sdc_file
     set_propagated_clock [all_clocks]

@@ -136,6 +136,8 @@ set cts_setup_margin     5.0
 set hold_margin          6.0
 set hold_buffer_percent  10
 set held_ports           {scan_en test_mode}
+# Every port of the slice keeps the buffer that the repair gives it.
+set keep_port_buffers    0
 
 # ----------------------------------------------------------------------------
 # Routing

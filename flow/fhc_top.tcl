@@ -167,6 +167,9 @@ set cts_setup_margin     5.0
 set hold_margin          6.0
 set hold_buffer_percent  10
 set held_ports           {scan_en test_mode}
+# The second setup pass on the global routes took out the buffer of
+# fill_valid, which sign-off wants on every port.
+set keep_port_buffers    1
 
 # ----------------------------------------------------------------------------
 # Routing
