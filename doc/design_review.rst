@@ -107,7 +107,8 @@ that level's testbench). Model runs are those of ``make model``.
      - moderate
      - Spare clusters along the top's response path carry four-input NAND and
        NOR gates, bringing the change to about 13 gates.
-     - spare-mix check at placement
+     - spare-mix check of the floorplan script on the final layout, run
+       ``own_checks_2`` (268 such gates within reach of the change)
    * - C1
      - A second fill reached S3 while the first fill's parked lookups were still
        leaving, one a cycle, and the tracker kept no fill data, so they could

@@ -21,19 +21,33 @@ structure in the design specification (``specification.rst``).
 =======
 
 The hand-off views are built by ``make`` from the committed sources. They are
-listed in the following table.
+listed in the following table; ``make fhc_slice-handoff`` gathers the slice's
+set, with checksums, in ``build/fhc_slice/handoff``.
 
-=================== ==================================== ==========================================
-View                File                                 Note
-=================== ==================================== ==========================================
-Netlist             ``build/LEVEL/6_final.v``            scan inserted, spares tied
-Layout              ``build/LEVEL/6_final.gds``          with the slice's GDS merged at the top
-Abstract            ``build/LEVEL/views/LEVEL.lef``      pins and obstructions
-Timing models       ``build/LEVEL/views/LEVEL_CORNER.lib`` one run a corner, from an SDC without
-                                                         driving cells
-Parasitics          ``build/LEVEL/6_final.spef``
-Constraints         ``constraints/LEVEL.MODE.sdc``       ``func`` and ``shift``
-=================== ==================================== ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Note
+   * - Netlist
+     - ``build/LEVEL/6_final.v``
+     - scan inserted, spares tied
+   * - Layout
+     - ``build/LEVEL/6_final.gds``
+     - with the slice's GDS merged at the top
+   * - Abstract
+     - ``build/LEVEL/views_final/LEVEL.lef``
+     - pins and obstructions (slice)
+   * - Timing models
+     - ``build/LEVEL/views_final/LEVEL_CORNER.lib``
+     - slice; one run a corner, from an SDC without driving cells, on the extracted wires
+   * - Parasitics
+     - ``build/LEVEL/6_final.spef``
+     - 
+   * - Constraints
+     - ``constraints/LEVEL.MODE.sdc``
+     - ``func`` and ``shift``
 
 The SRAM macros have a typical timing view only, so every figure that rests on
 them is an estimate, and they are derated by 10% in every mode.

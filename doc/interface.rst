@@ -429,38 +429,38 @@ and keeps its old key.
 The slice is hardened and placed four times. Its ports are listed in the
 following table. Its reset is synchronous and comes registered from the top.
 
-========================== ===== ===== =====================================================
-Port                       Dir   Width Description
-========================== ===== ===== =====================================================
-``clk``                    in    1     core clock
-``rst_n``                  in    1     synchronous reset, active low
-``scan_en``                in    1     scan shift enable
-``test_mode``              in    1     test mode
-``scan_in``                in    S     scan chain inputs, ``S = fhc_pkg::SLICE_SCAN_CHAINS``
-``scan_out``               out   S     scan chain outputs
-``lookup_valid``           in    1     lookup valid
-``lookup_ready``           out   1     lookup accepted; from a register through a compare
-``lookup_fingerprint``     in    64    fingerprint
-``lookup_context``         in    103   request context, laid out as header bits 102:0
-``update_valid``           in    1     update valid
-``update_ready``           out   1     update accepted; from a register
-``update_command``         in    3     command code 0 to 4
-``update_fingerprint``     in    64    fingerprint
-``update_data``            in    120   handle data
-``result_valid``           out   1     result valid
-``result_ready``           in    1     result accepted
-``result_status``          out   3     OK, STALE or ECC
-``result_context``         out   103   request context of the lookup
-``result_data``            out   120   handle data; 0 unless OK
-``miss_valid``             out   1     handle miss notice valid
-``miss_ready``             in    1     handle miss notice accepted
-``miss_fingerprint``       out   64    fingerprint of the miss
-``event_tag_corrected``    out   1     one-cycle pulse per corrected tag error
-``event_tag_uncorrectable``out   1     one-cycle pulse per uncorrectable tag error
-``event_data_corrected``   out   1     one-cycle pulse per corrected data error
-``event_data_uncorrectable``out  1     one-cycle pulse per uncorrectable data error
-``idle``                   out   1     no lookup, update, parked entry or result inside
-========================== ===== ===== =====================================================
+============================== ===== ===== =====================================================
+Port                           Dir   Width Description
+============================== ===== ===== =====================================================
+``clk``                        in    1     core clock
+``rst_n``                      in    1     synchronous reset, active low
+``scan_en``                    in    1     scan shift enable
+``test_mode``                  in    1     test mode
+``scan_in``                    in    S     scan chain inputs, ``S = fhc_pkg::SLICE_SCAN_CHAINS``
+``scan_out``                   out   S     scan chain outputs
+``lookup_valid``               in    1     lookup valid
+``lookup_ready``               out   1     lookup accepted; from a register through a compare
+``lookup_fingerprint``         in    64    fingerprint
+``lookup_context``             in    103   request context, laid out as header bits 102:0
+``update_valid``               in    1     update valid
+``update_ready``               out   1     update accepted; from a register
+``update_command``             in    3     command code 0 to 4
+``update_fingerprint``         in    64    fingerprint
+``update_data``                in    120   handle data
+``result_valid``               out   1     result valid
+``result_ready``               in    1     result accepted
+``result_status``              out   3     OK, STALE or ECC
+``result_context``             out   103   request context of the lookup
+``result_data``                out   120   handle data; 0 unless OK
+``miss_valid``                 out   1     handle miss notice valid
+``miss_ready``                 in    1     handle miss notice accepted
+``miss_fingerprint``           out   64    fingerprint of the miss
+``event_tag_corrected``        out   1     one-cycle pulse per corrected tag error
+``event_tag_uncorrectable``    out   1     one-cycle pulse per uncorrectable tag error
+``event_data_corrected``       out   1     one-cycle pulse per corrected data error
+``event_data_uncorrectable``   out   1     one-cycle pulse per uncorrectable data error
+``idle``                       out   1     no lookup, update, parked entry or result inside
+============================== ===== ===== =====================================================
 
 ``update_ready`` is a register that rises in the cycle after ``update_valid`` is
 first seen, when the slice can take the update, so an update takes at least two

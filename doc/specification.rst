@@ -4,9 +4,9 @@
    Design specification of Nules-FHC
    ===========================================================================
 
-===========================
+==============================
 Nules-FHC design specification
-===========================
+==============================
 
 1 Design
 ========
@@ -121,15 +121,15 @@ behind it has room for every lookup inside.
 Every SRAM is an ASAP7 fakeram macro behind a wrapper, listed in the following
 table. Each word is under SEC-DED (extended Hamming, all-zero words valid).
 
-================ ================== ===== =============================================
-Use              Macro              Count Word
-================ ================== ===== =============================================
-Slice tag        ``fakeram_256x64`` 16    tag 54, valid 1, check 7, spare 2
-Slice data       ``fakeram_256x128``16    inode 64, export 16, extent 32, flags 8, check 8
-Permission entry ``fakeram_256x64`` 4     two ways of 128 bits: key 32, valid 1, flavor mask
-                                          8, squash 2, op mask 8, anonymous uid 32,
-                                          anonymous gid 32, check 8
-================ ================== ===== =============================================
+================ =================== ===== =============================================
+Use              Macro               Count Word
+================ =================== ===== =============================================
+Slice tag        ``fakeram_256x64``  16    tag 54, valid 1, check 7, spare 2
+Slice data       ``fakeram_256x128`` 16    inode 64, export 16, extent 32, flags 8, check 8
+Permission entry ``fakeram_256x64``  4     two ways of 128 bits: key 32, valid 1, flavor mask
+                                           8, squash 2, op mask 8, anonymous uid 32,
+                                           anonymous gid 32, check 8
+================ =================== ===== =============================================
 
 The macros have typical timing only (218 ps clock to output, 50 ps setup and
 hold), so they are derated by 10% and every figure that rests on them is an

@@ -19,16 +19,21 @@ netlist (``make fhc_slice-checks``), and each was run once on a bad input.
 
 The results are listed in the following table.
 
-=================== ===================================================== ===========================
-Check               Result                                                Limit
-=================== ===================================================== ===========================
-Clock tree, SS      insertion 264.1 ps (at ``u_data_sram0``), skew 30.2 ps 350 ps, 80 ps
-                    over 6,811 flops and 8 SRAMs
-Reset X-check       9 control outputs known over 370 cycles, RTL and      no X or Z after reset acts
-                    final netlist
-Scan shift          28 chains shifted over 300 cycles (24 of 243 flops,   every chain
-                    4 of 244)
-=================== ===================================================== ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - Clock tree, SS
+     - insertion 264.1 ps (at ``u_data_sram0``), skew 30.2 ps over 6,811 flops and 8 SRAMs
+     - 350 ps, 80 ps
+   * - Reset X-check
+     - 9 control outputs known over 370 cycles, RTL and final netlist
+     - no X or Z after reset acts
+   * - Scan shift
+     - 28 chains shifted over 300 cycles (24 of 243 flops, 4 of 244)
+     - every chain
 
 Each check failed on its bad input::
 

@@ -17,3 +17,12 @@ fhc_slice_route_1,fhc_slice,5_1_global_route,16.6,0.0,6.1,14,,4625.2,29418,57.5,
 fhc_slice_route_1,fhc_slice,5_2_route,,,,,4,,,,M4 spacing at the tag SRAMs' rd_out[0] pins; no antenna rules in the kit
 fhc_slice_route_1,fhc_slice,6_final,23.3,0.0,5.4,,4,4625.2,29418,57.5,extracted; insertion 231.5 to 262.2 ps and spread 30.7 ps at SS; shift hold 5.4 ps
 signoff_fhc_slice_1,fhc_slice,signoff,30.0,0.0,4.1,0,0,4533.9,26958,52.8,whole sign-off run: SIGNOFF PASS (28 checks); utilization by the project's script at detailed placement
+route_2,fhc_slice,5_1_global_route,19.7,0.0,9.6,,,,,,limits repair before the timing repairs; second setup pass
+route_2,fhc_slice,6_final,24.5,0.0,7.2,,0,,,57.3,extracted; insertion 227.4 to 254.2 ps at SS; same DEF in a second build folder
+route_2,fhc_top,5_1_global_route,12.6,0.0,6.8,,,,,,second setup pass at 10% area a period percent; overflow against the adjusted capacity only
+route_2,fhc_top,6_final,17.1,0.0,3.5,,0,,,47.3,extracted; own registers at 356.8 to 394.2 ps at SS; shift setup +570 ps; port buffers kept
+signoff_fhc_slice_2,fhc_slice,signoff,28.7,0.0,5.8,0,0,4521.9,20380,57.3,whole sign-off run: SIGNOFF PASS (28 checks); recorded
+signoff_fhc_top_1,fhc_top,signoff,19.6,,6.0,,91142,12253,47365,,whole run: FAIL on crossings (none listed) lvs (VDD-VSS short) drc (M4 faults from the slice's via overwriting the top's)
+signoff_fhc_top_2,fhc_top,signoff,,,,,,,47365,,stopped after electrical failed: fill_valid had no port buffer
+own_checks_2,fhc_top,checks,18.0,0.0,4.5,,,,,47.3,flat timing over both sign-off runs at 3 corners and 2 modes; block-wide insertion 415.6 ps and skew 45.9 ps; reset and scan checks pass
+own_checks_2,fhc_slice,checks,,,,,,,,57.3,clock insertion 261.6 ps and skew 28.3 ps; reset and scan checks pass; spares 15.5 um
