@@ -83,7 +83,7 @@ check was also run once on a bad input, and failed.
 
 The flat figures are from the whole sign-off run of the same layouts
 (``signoff_fhc_top_3`` and ``signoff_fhc_slice_2``). Hold at FF is 4.5 ps
-flat against 5.8 ps for the slice alone and the top's own figure, within the
+flat against 5.8 ps for the slice alone and 4.4 ps in the top's own run, within the
 6 ps that the slice's hold margin keeps for this.
 
 3 Bad inputs

@@ -26,3 +26,5 @@ signoff_fhc_top_1,fhc_top,signoff,19.6,,6.0,,91142,12253,47365,,whole run: FAIL 
 signoff_fhc_top_2,fhc_top,signoff,,,,,,,47365,,stopped after electrical failed: fill_valid had no port buffer
 own_checks_2,fhc_top,checks,18.0,0.0,4.5,,,,,47.3,flat timing over both sign-off runs at 3 corners and 2 modes; block-wide insertion 415.6 ps and skew 45.9 ps; reset and scan checks pass
 own_checks_2,fhc_slice,checks,,,,,,,,57.3,clock insertion 261.6 ps and skew 28.3 ps; reset and scan checks pass; spares 15.5 um
+signoff_fhc_top_3,fhc_top,signoff,22.9,0.0,4.4,0,1829,12364,47365,47.3,whole run: SIGNOFF FAIL on drc M4.W.3 alone (slice's via VIA45_1_2_58_58); 28 checks pass; recorded
+rtl_freeze,both,rtl,,,,,,,,,RTL frozen at commit d57be04; later changes need a reason from a report a review or a failing test
