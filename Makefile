@@ -56,6 +56,10 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 # ----------------------------------------------------------------------------
 -include flow/stages.mk
 include scripts/checks.mk
+-include scripts/size.mk
+-include eco/a1.mk
+-include flow/eco.mk
+-include scripts/release.mk
 
 # ----------------------------------------------------------------------------
 # Models
