@@ -65,6 +65,64 @@ if {[info exists block_master]} {
 }
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# SRAM pin vias
+# ----------------------------------------------------------------------------
+# pdngen gives the M4 of a via on an SRAM supply pin the pin's full height of
+# 96 nm, four minimum widths. The deck forbids an even multiple (M4.W.3)
+# wherever the pin itself is not drawn, as in a top that holds this block, so
+# each such via is redrawn with its M4 one minimum width tall around the cuts.
+set block     [ord::get_db_block]
+set m4        [[ord::get_db_tech] findLayer M4]
+set m4_min    [$m4 getWidth]
+set trimmed   [dict create]
+foreach via [$block getVias] {
+    set boxes [$via getBoxes]
+    set tall 0
+    foreach box $boxes {
+        if {[$box getTechLayer] eq $m4} {
+            set height [expr {[$box yMax] - [$box yMin]}]
+            if {$height > $m4_min && ($height / $m4_min) % 2 == 0 && $height % $m4_min == 0} {
+                set tall 1
+            }
+        }
+    }
+    if {!$tall} {
+        continue
+    }
+    set name "[$via getName]_trim"
+    set short [odb::dbVia_create $block $name]
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {$layer eq $m4} {
+            odb::dbBox_create $short $layer [$box xMin] [expr {-$m4_min / 2}] [$box xMax] [expr {$m4_min / 2}]
+        } else {
+            odb::dbBox_create $short $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    dict set trimmed [$via getName] $short
+}
+set redrawn 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            set name [[$box getBlockVia] getName]
+            if {![dict exists $trimmed $name]} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            odb::dbSBox_create $swire [dict get $trimmed $name] $x $y [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr redrawn
+        }
+    }
+}
+puts "Redrawn [dict size $trimmed] via kinds at $redrawn places with M4 one minimum width tall"
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

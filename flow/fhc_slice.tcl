@@ -64,6 +64,7 @@ set pdn_straps {
 }
 set pdn_connects         {{M1 M2} {M2 M5} {M5 M6}}
 set sram_straps          {M5 0.120 0.072 2.70 1.35}
+set sram_via             VIA45
 
 # Macro power in W, as the specification assigns it
 set supply_voltage       0.63

@@ -84,6 +84,7 @@ set pdn_straps {
 set pdn_connects         {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}}
 set block_connect        {M6 M7 0.078}
 set sram_straps          {M5 0.120 0.072 2.70 1.35}
+set sram_via             VIA45
 
 # Macro power in W. A slice draws 46 mW by its own estimate at placement,
 # SRAMs included.
