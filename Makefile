@@ -60,6 +60,7 @@ include scripts/checks.mk
 -include eco/a1.mk
 -include flow/eco.mk
 -include scripts/release.mk
+-include scripts/budget.mk
 
 # ----------------------------------------------------------------------------
 # Models
@@ -85,7 +86,7 @@ bench-fhc_top:
 	signoff run signoff/fhc_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/fhc_top.function
 
 model-test:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model tests
 
 # The last netlist of the slice's flow through global placement, scan and
 # spares included, against the RTL.

@@ -48,11 +48,13 @@ proc scan_port_of {flop} {
 }
 
 # Global placement leaves a stage flop between its port and its slice. Each
-# is moved beside its east port, with the buffers between them, so that the
-# long run to the slice starts from the flop's own cycle.
+# is moved beside its port, inside the core edge that the port stands on,
+# with the buffers between them, so that the long run to the slice starts
+# from the flop's own cycle.
 if {[llength $scan_stage_patterns] > 0} {
     set block  [ord::get_db_block]
-    set edge_x [expr {[[$block getCoreArea] xMax] - [ord::microns_to_dbu $stage_flop_inset]}]
+    set core   [$block getCoreArea]
+    set inset  [ord::microns_to_dbu $stage_flop_inset]
     set moved  0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -62,9 +64,15 @@ if {[llength $scan_stage_patterns] > 0} {
             error "stage flop $name reaches no scan port"
         }
         lassign $found bterm path
-        set port_y [[$bterm getBBox] yMin]
+        set port [$bterm getBBox]
         foreach cell [concat [list $inst] $path] {
-            $cell setLocation [expr {$edge_x - [[$cell getMaster] getWidth]}] $port_y
+            set width  [[$cell getMaster] getWidth]
+            set height [[$cell getMaster] getHeight]
+            if {[$port yMin] >= [$core yMax]} {
+                $cell setLocation [$port xMin] [expr {[$core yMax] - $inset - $height}]
+            } else {
+                $cell setLocation [expr {[$core xMax] - $inset - $width}] [$port yMin]
+            }
             $cell setPlacementStatus PLACED
         }
         incr moved

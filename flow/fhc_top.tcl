@@ -16,12 +16,13 @@ set block_scene_libs     [list slow $slice_views/fhc_slice_slow.lib fast $slice_
 # ----------------------------------------------------------------------------
 # Four slices in a row along the south and the strip of top logic above. The
 # permission SRAMs stand in a column west of slice 0, which keeps the strip
-# free of macros for the buses along it. Core of 8733 sites by 830 rows
-# (471.582 x 224.1 um): a 31 um column, four slices 4 um apart and a strip
-# 52 um deep above the slices' halo. A strip of 46 um left the horizontal
-# layers over the east slices short of tracks in global routing.
+# free of macros for the buses along it. Core of 8733 sites by 811 rows
+# (471.582 x 218.97 um): a 31 um column, four slices 4 um apart and a strip
+# 46.9 um deep above the slices' halo, which holds the die at the outline's
+# goal of 104,800 um2. The slice chains leave on the north edge, so that no
+# scan net runs along the strip.
 set core_sites           8733
-set core_rows            830
+set core_rows            811
 set core_margin          1.08
 
 set block_master         fhc_slice
@@ -47,15 +48,17 @@ set clock_layers         M4-M7
 
 # Pin sides as {port pattern, edge, optional range along the edge in um}
 set pin_sides {
-    {req_*               left   173.0 226.3}
-    {rsp_*               left   173.0 226.3}
+    {req_*               left   173.0 221.2}
+    {rsp_*               left   173.0 221.2}
     {fill_*              top}
     {miss_*              top}
     {ring_*              top}
     {clk                 top}
     {rst_n               top}
-    {scan_*              right  173.0 226.3}
-    {test_mode           right  173.0 226.3}
+    {scan_in[70-181]     top}
+    {scan_out[70-181]    top}
+    {scan_*              right  173.0 221.2}
+    {test_mode           right  173.0 221.2}
 }
 set macro_orients {
     {fhc_slice           R0}
@@ -114,10 +117,13 @@ set scan_domains         {{clk CORE_SCAN_CHAINS} {ring_clk RING_SCAN_CHAINS}}
 set synchronizer_pattern *stage1_q*
 
 # The stage flops of the slice chains stay plain and off the top's chains,
-# because they are part of the slice chains. They are placed beside the
-# east scan pins, the inset below from the core edge.
+# because they are part of the slice chains. They are placed beside their
+# scan ports above each slice, the inset below from the core edge. The top's
+# ports of each slice's chains span the same stretch of the north edge as the
+# slice's own scan pins.
 set scan_stage_patterns  {*slice_scan_in_stage_q* *slice_scan_out_stage_q*}
 set stage_flop_inset     3.0
+set scan_pin_stretch     12.0
 
 # ----------------------------------------------------------------------------
 # Spares

@@ -50,15 +50,62 @@ foreach sram $srams {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
+# Top scan port behind one scan pin of a slice, through its stage flop
+proc slice_scan_port {iterm} {
+    set seen [list [$iterm getInst]]
+    set nets [list [$iterm getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} { continue }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        foreach next [$net getITerms] {
+            set inst [$next getInst]
+            if {$inst in $seen || [[$inst getMaster] isBlock]} { continue }
+            lappend seen $inst
+            foreach other [$inst getITerms] {
+                set name [[$other getMTerm] getName]
+                if {$other ne $next && $name ni {CLK CLKN} && [$other getSigType] eq "SIGNAL"} {
+                    lappend nets [$other getNet]
+                }
+            }
+        }
+    }
+    error "scan pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches no top port"
+}
+
 set middle [expr {$die_urx / 2.0}]
 place_pin -pin_name $clock_port -layer $pin_layer -location [list $middle $die_ury] -force_to_die_boundary
+
+# Each slice's chains leave the top on the north edge straight above the
+# slice's own scan pins, so that they cross the strip on vertical layers
+# instead of running along it from the east edge.
+set slice_scan_ports {}
+foreach name $slices {
+    set slice [[ord::get_db_block] findInst $name]
+    set pins {}
+    foreach iterm [$slice getITerms] {
+        if {[regexp {^scan_(in|out)\[(\d+)\]$} [[$iterm getMTerm] getName] -> kind index]} {
+            lappend pins [list $index $kind [slice_scan_port $iterm]]
+        }
+    }
+    set ordered [lmap pin [lsort -integer -index 0 [lsort -index 1 $pins]] {lindex $pin 2}]
+    set east [expr {[ord::dbu_to_microns [[$slice getBBox] xMax]] - 2.0}]
+    set west [expr {$east - $scan_pin_stretch}]
+    set_io_pin_constraint -pin_names [get_ports $ordered] -region top:$west-$east -group -order
+    set slice_scan_ports [concat $slice_scan_ports $ordered]
+}
 
 # West and east ports keep to the strip, because the slices leave no
 # horizontal layer free below it.
 set strip_bottom [expr {$core_lly + $slice_height + $sram_halo}]
+set east_only [lmap port [get_ports $east_ports] {
+    expr {[get_name $port] in $slice_scan_ports ? [continue] : $port}
+}]
 set_io_pin_constraint -pin_names [get_ports $west_ports]  -region left:$strip_bottom-$die_ury
 set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:*
-set_io_pin_constraint -pin_names [get_ports $east_ports]  -region right:$strip_bottom-$die_ury
+set_io_pin_constraint -pin_names $east_only               -region right:$strip_bottom-$die_ury
 
 place_pins \
     -hor_layers {M4 M6} \

@@ -28,7 +28,7 @@ def read_settings(level):
     text = open(os.path.join(REPO, "flow", level + ".tcl")).read()
     for match in re.finditer(r"^set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\S+)", text, re.M):
         value = match.group(2)
-        if "$" in value or "[" in value:
+        if not value.startswith("{") and ("$" in value or "[" in value):
             continue
         settings[match.group(1)] = value
     return settings
@@ -160,6 +160,17 @@ class Report:
         self.failed += not passed
 
 
+def rule_matches(pattern, name):
+    """A pin rule names a port pattern, optionally with an index range (scan_in[70-181])."""
+    base, _, index = name.partition("[")
+    ranged = re.fullmatch(r"([^\[]+)\[(\d+)-(\d+)\]", pattern)
+    if ranged:
+        if not index or not re.fullmatch(ranged.group(1).replace("*", ".*"), base):
+            return False
+        return int(ranged.group(2)) <= int(index.rstrip("]")) <= int(ranged.group(3))
+    return re.fullmatch(pattern.replace("*", ".*"), base) is not None
+
+
 def check(design, masters, settings, limits, report, block_chain=None):
     die = design["die"]
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
@@ -195,7 +206,7 @@ def check(design, masters, settings, limits, report, block_chain=None):
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        rule = next((r for r in rules if re.fullmatch(r[0].replace("*", ".*"), name.split("[")[0])), None)
+        rule = next((r for r in rules if rule_matches(r[0], name)), None)
         x, y = pin["at"]
         edge = {0: "left", 1: "bottom", 2: "right", 3: "top"}[
             min(range(4), key=lambda i: abs((x, y, x, y)[i] - die[i]))]
