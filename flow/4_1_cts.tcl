@@ -129,6 +129,172 @@ close $report
 source $flow_dir/supplies.tcl
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# Chains were stitched by location before the tree existed, so most hops
+# joined flops on different leaves, whose clock paths part high in the tree,
+# and shift-mode hold then took a buffer or two on each. Each chain keeps its
+# flops and its two ends, and its inner flops are stitched again leaf by leaf,
+# nearest first, which leaves one hop between leaves where there were many.
+proc is_repeater {inst} {
+    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc scan_next {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port $bterm]
+        }
+    }
+    if {$depth >= 6} { return "" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [scan_next [$output getNet] [expr {$depth + 1}]]
+                    if {$found ne ""} { return $found }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+proc distance_between {a b} {
+    lassign [center_of [$a getBBox]] ax ay
+    lassign [center_of [$b getBBox]] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set links_before 0
+set links_after  0
+set restitched   0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} { continue }
+    set members {}
+    set found [scan_next [$bterm getNet]]
+    while {$found ne "" && [lindex $found 0] eq "flop"} {
+        set flop [lindex $found 1]
+        if {$flop in $members} { error "scan chain from [$bterm getName] loops at [$flop getName]" }
+        lappend members $flop
+        set found [scan_next [[$flop findITerm QN] getNet]]
+    }
+    if {[llength $members] < 4} { continue }
+    if {$found eq ""} { error "scan chain from [$bterm getName] reaches no scan output" }
+
+    set leaf_of [dict create]
+    foreach flop $members {
+        set leaf [[$flop findITerm CLK] getNet]
+        dict set leaf_of $flop $leaf
+    }
+    for {set i 1} {$i < [llength $members]} {incr i} {
+        if {[dict get $leaf_of [lindex $members $i]] ne [dict get $leaf_of [lindex $members [expr {$i - 1}]]]} {
+            incr links_before
+        }
+    }
+
+    # Inner flops by leaf, the tail's leaf last
+    set head [lindex $members 0]
+    set tail [lindex $members end]
+    set groups [dict create]
+    foreach flop [lrange $members 1 end-1] {
+        dict lappend groups [dict get $leaf_of $flop] $flop
+    }
+    set last_leaf [dict get $leaf_of $tail]
+    set order [list $head]
+    set current $head
+    while {[dict size $groups] > 0} {
+        set group_leaf ""
+        set group_distance 0
+        if {[dict exists $groups [dict get $leaf_of $current]]} {
+            set group_leaf [dict get $leaf_of $current]
+        } else {
+            dict for {leaf flops} $groups {
+                if {$leaf eq $last_leaf && [dict size $groups] > 1} { continue }
+                foreach flop $flops {
+                    set distance [distance_between $current $flop]
+                    if {$group_leaf eq "" || $distance < $group_distance} {
+                        set group_leaf $leaf
+                        set group_distance $distance
+                    }
+                }
+            }
+        }
+        set pending [dict get $groups $group_leaf]
+        dict unset groups $group_leaf
+        while {[llength $pending] > 0} {
+            set best 0
+            set best_distance [distance_between $current [lindex $pending 0]]
+            for {set i 1} {$i < [llength $pending]} {incr i} {
+                set distance [distance_between $current [lindex $pending $i]]
+                if {$distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            set current [lindex $pending $best]
+            lappend order $current
+            set pending [lreplace $pending $best $best]
+        }
+    }
+    lappend order $tail
+
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        if {[dict get $leaf_of [lindex $order $i]] ne [dict get $leaf_of [lindex $order [expr {$i - 1}]]]} {
+            incr links_after
+        }
+    }
+
+    # Inner hops stitched again; the port hops stay as they are
+    set dropped {}
+    foreach flop [lrange $order 1 end] {
+        set iterm [$flop findITerm SI]
+        lappend dropped [$iterm getNet]
+        $iterm disconnect
+    }
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        set previous [lindex $order [expr {$i - 1}]]
+        set net [[$previous findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$previous getName]_scan"]
+            [$previous findITerm QN] connect $net
+        }
+        [[lindex $order $i] findITerm SI] connect $net
+    }
+
+    # Buffers that drove only the old hops go, with their nets
+    set queue [lsort -unique [lsearch -all -inline -not -exact $dropped NULL]]
+    set gone {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net in $gone} { continue }
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0} { continue }
+        if {$driver ne "" && ![is_repeater $driver]} { continue }
+        if {$driver ne ""} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input ne "NULL"} { lappend queue $input }
+        }
+        lappend gone $net
+        odb::dbNet_destroy $net
+    }
+    incr restitched
+}
+puts "scan chains: $restitched stitched again by clock leaf, hops between leaves $links_before before, $links_after after"
+
+# ----------------------------------------------------------------------------
 # Legalization and reports
 # ----------------------------------------------------------------------------
 detailed_placement
