@@ -108,7 +108,7 @@ vt-share-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 vt_share_case:
 	! $(PYTHON) scripts/vt_share.py tests/cases/vt_share_bad.def
 
-ci: model-test vt_share_case vt-share-fhc_slice check_floorplan_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
+ci: model-test vt_share_case vt-share-fhc_slice check_floorplan_case size_case track_budget_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
 
 test: ci
 

@@ -14,14 +14,17 @@ TRACK_CASES     := $(BUILD)/budget/cases
 TRACK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
              $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) \
-             $(TRACK_SLICE_LEF)
+             $(wildcard $(TRACK_SLICE_LEF))
 
 track_budget = $(PYTHON) scripts/track_budget.py $(1) --settings $(TRACK_SETTINGS) \
                $(foreach lef,$(TRACK_LEFS),--lef $(lef)) $(2)
 
+# A missing slice abstract fails the report, not the bad cases, which name
+# no slice pin.
 # The layout is read where it stands and never rebuilt from here, since
 # its folder belongs to the layout flow. A missing DEF fails the target.
 track_budget-fhc_top:
+	test -f $(TRACK_SLICE_LEF)
 	$(call track_budget,$(TRACK_DEF),--report $(TRACK_REPORT)) > /dev/null
 	@sed -n '/^cut /,/^$$/p' $(TRACK_REPORT)
 
