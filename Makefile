@@ -108,9 +108,14 @@ vt-share-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 vt_share_case:
 	! $(PYTHON) scripts/vt_share.py tests/cases/vt_share_bad.def
 
-ci: model-test vt_share_case vt-share-fhc_slice check_floorplan_case size_case track_budget_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
+ci: model-test top-bad-cases vt_share_case vt-share-fhc_slice check_floorplan_case size_case track_budget_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
 
 test: ci
+
+# Checks of the top bench, each seen to fail on a copy of the RTL with its fault
+.PHONY: top-bad-cases
+top-bad-cases:
+	$(MAKE) -f tb/top/bad_cases.mk top-bad-cases BUILD=$(BUILD)
 
 # ----------------------------------------------------------------------------
 # Whole sign-off and every result

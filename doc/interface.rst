@@ -137,6 +137,22 @@ that follows it, while the core holds no valid key, during a key change (section
 without loss. No request, response, command or notice is ever dropped by the
 block, except permission miss notices as stated in section 6.3.
 
+3.5 Acceptance behind a malformed request
+-----------------------------------------
+
+The block takes request beats into a two-beat input buffer. A malformed request
+is answered when its last beat leaves that buffer. Its MALFORMED answer then
+waits for a holding register in front of the west port's output register, and
+lookup responses already queued leave ahead of it. While ``rsp_ready`` is low,
+three MALFORMED answers can therefore be pending: one in the output register,
+one in the holding register and one waiting for it.
+
+A MALFORMED answer that waits for the holding register holds up only the last
+beat of the next malformed request. That beat stays at the head of the input
+buffer, one further beat is accepted behind it, and ``req_ready`` then stays low
+until the answer ahead has moved on. Beats of well-formed requests are not held
+up by a waiting MALFORMED answer and are accepted as section 3.4 allows.
+
 4 Responses
 ===========
 
@@ -193,8 +209,8 @@ permission entry of section 6.1. Other commands ignore ``fill_data``.
 
 A HANDLE_FILL writes the way that already holds its fingerprint. Otherwise it
 writes an invalid way, the lowest numbered first, and otherwise the way that the
-set's tree pseudo-LRU names. A fingerprint is therefore never held in two ways.
-Hits and fills make their way the most recently used.
+set's tree pseudo-LRU names (section 5.7). A fingerprint is therefore never held
+in two ways. Hits and fills make their way the most recently used.
 
 5.2 Order against requests
 --------------------------
@@ -280,6 +296,51 @@ OK. A double-bit error in a permission entry of another key makes that way
 count as invalid and queues an internal clear of it, written only if the word
 still has the error.
 
+5.7 Replacement order
+---------------------
+
+Each set of a slice keeps three tree bits that name its pseudo-LRU victim. Their
+meaning is given in the following table.
+
+=== ================= =============== ===============
+Bit Chooses           0 names         1 names
+=== ================= =============== ===============
+0   half              ways 0 and 1    ways 2 and 3
+1   way of ways 0, 1  way 0           way 1
+2   way of ways 2, 3  way 2           way 3
+=== ================= =============== ===============
+
+A lookup whose tag hits a way, and a HANDLE_FILL that writes a way, make that
+way the most recently used. Bit 0 is set to name the other half, and the bit of
+the way's own half to name the other way in it. Misses, HANDLE_STALE,
+HANDLE_INVALIDATE, HANDLE_INVALIDATE_HOLD and the internal operations of section
+5.6 leave the bits as they are. The victim is used only when all four ways of
+the set are valid.
+
+The clear after reset and every HANDLE_FLUSH, the flush of a key change
+included, set the bits of every set to 0 along with its tags. With no hit in the
+set in between, the first four fills after the clear take ways 0, 1, 2 and 3 in
+turn and leave the bits at 0 again, whatever the clear left in them (a lookup
+that hit just before a HANDLE_FLUSH can mark its way after the clear has passed
+its set). Later fills of new fingerprints, again with no hit in between, take
+the ways in the following table, and the order repeats every four fills.
+
+===================== =========== ==============
+Fill after the clear  Way written Bits 2:0 after
+===================== =========== ==============
+1                     0           011
+2                     1           001
+3                     2           100
+4                     3           000
+5                     0           011
+6                     2           110
+7                     1           101
+8                     3           000
+===================== =========== ==============
+
+The fifth to eighth fills thus replace the first, third, second and fourth
+fingerprints filled after the clear.
+
 6 Permission cache
 ==================
 
@@ -333,6 +394,22 @@ row. A miss whose key is not in the table and finds it full sends no notice, and
 the drop is counted (section 7). A notice that finds the notice queue (8
 entries) full is dropped and counted too. A notice already queued is still
 sent after its row is cleared. A permission miss never holds up responses.
+
+6.4 Order of miss notices
+-------------------------
+
+Handle and permission miss notices share the miss port. The block keeps one
+notice ready for each of five sources: slices 0 to 3 and, as source 4, the
+permission cache. The source of a notice shows at the port as ``miss_key[1:0]``
+for a handle miss and is 4 for a permission miss (``miss_kind`` 1). The port
+register takes a new notice only once the one it holds has been accepted.
+
+Sources are served round-robin. After a notice of source ``s``, the next notice
+comes from the first source after ``s`` that has a notice ready, counting up
+and wrapping from 4 to 0. After reset the lowest source with a notice goes
+first. A ready notice therefore leaves after at most four notices of other
+sources. A source with more notices waiting has the next one ready in time for
+the following round.
 
 7 Ring registers
 ================
@@ -389,6 +466,11 @@ is already high is ignored until it has been seen low.
 When a committed key reaches a core that is already serving, the core stops
 accepting requests, waits until every accepted request is answered, clears every
 tag of every slice as HANDLE_FLUSH does, loads the new key and acknowledges.
+A request counts as answered once its response has been taken at the west
+port. The clear starts after the whole block, the west port's output register
+included, has been idle for four cycles in a row. ``req_ready`` therefore stays
+low while any of those responses waits for ``rsp_ready``, and rises no earlier
+than six cycles after the last of them is taken.
 Firmware must keep answering miss notices of the old key until STATUS bit 1
 falls. Permission entries are kept.
 
