@@ -19,5 +19,5 @@ run_pnr = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 # $(call run_sim,FILELIST,TOP,SEED,PLUSARGS,LOG)
 run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
 
-# $(call run_equiv_level,LEVEL,FILELIST,NETLIST,WORKDIR)
-run_equiv_level = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS)
+# $(call run_equiv_level,LEVEL,FILELIST,NETLIST,WORKDIR,BLOCKS)
+run_equiv_level = tools/equiv.sh $(1) $(2) $(3) $(4) $(THREADS) $(5)
