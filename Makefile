@@ -31,6 +31,8 @@ SLICE_VIEWS    ?= views_final
 SLICE_VIEW     := $(BUILD)/fhc_slice/$(SLICE_VIEWS)/fhc_slice_slow.lib
 BLOCKS_fhc_slice :=
 BLOCKS_fhc_top   := fhc_slice=$(SLICE_VIEW)
+EQUIV_BLOCKS_fhc_slice :=
+EQUIV_BLOCKS_fhc_top   := fhc_slice
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -92,6 +94,11 @@ model-test:
 # spares included, against the RTL.
 equiv-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 	$(call run_equiv_level,fhc_slice,$(BUILD)/fhc_slice/rtl.f,$(BUILD)/fhc_slice/3_3_spares.v,$(BUILD)/fhc_slice/equiv)
+
+# Each level's final netlist against its RTL, the top's slices as black boxes
+.PHONY: equiv-final-fhc_slice equiv-final-fhc_top
+equiv-final-fhc_slice equiv-final-fhc_top: equiv-final-%: $(BUILD)/%/6_final.v
+	$(call run_equiv_level,$*,$(BUILD)/$*/rtl.f,$(BUILD)/$*/6_final.v,$(BUILD)/$*/equiv_final,$(EQUIV_BLOCKS_$*))
 
 early-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 	signoff run signoff/fhc_slice.toml --early $(BUILD)/fhc_slice/3_3_spares.def --out $(BUILD)/signoff/fhc_slice.early

@@ -77,13 +77,13 @@ $(A1_DIR)/$(1)/7_1_eco.gds: $(A1_DIR)/$(1)/7_1_eco.odb $(A1_DIR)/$(1)/7_1_eco.de
 
 # Equivalence of the A1 netlist with the A1 RTL
 a1-equiv-$(1): $(A1_DIR)/$(1)/7_1_eco.v $(A1_DIR)/$(1)/rtl.f
-	$$(call run_equiv_level,$(1),$(A1_DIR)/$(1)/rtl.f,$(A1_DIR)/$(1)/7_1_eco.v,$(A1_DIR)/$(1)/equiv)
+	$$(call run_equiv_level,$(1),$(A1_DIR)/$(1)/rtl.f,$(A1_DIR)/$(1)/7_1_eco.v,$(A1_DIR)/$(1)/equiv,$(EQUIV_BLOCKS_$(1)))
 
 # The A0 netlist against the A1 RTL must be proven different: the checker's
 # status 1. A status of 0 means the change is not in the RTL, and any other
 # an error or no answer, which count as failures here too.
 a1-equiv-a0-$(1): $(A1_DIR)/$(1)/rtl.f
-	@status=0; $$(call run_equiv_level,$(1),$(A1_DIR)/$(1)/rtl.f,$(A1_START_$(1))/6_final.v,$(A1_DIR)/$(1)/equiv_a0) || status=$$$$?; \
+	@status=0; $$(call run_equiv_level,$(1),$(A1_DIR)/$(1)/rtl.f,$(A1_START_$(1))/6_final.v,$(A1_DIR)/$(1)/equiv_a0,$(EQUIV_BLOCKS_$(1))) || status=$$$$?; \
 	if [ $$$$status -ne 1 ]; then echo "a1-equiv-a0-$(1): status $$$$status, not a proven difference"; exit 1; fi; \
 	echo "a1-equiv-a0-$(1): the A0 netlist differs from the A1 RTL, as it must"
 
