@@ -50,7 +50,7 @@ a1-tree: $(A1_TREE)/.applied
 # ----------------------------------------------------------------------------
 # Every A0 run again with +a1, which sets the A1 expectations; the slice's
 # tracker run is replaced by its A1 version.
-$(A1_DESIGNS)/%.json $(A1_DESIGNS)/%.toml: $(A1_TREE)/.applied eco/a1_design.py
+$(A1_DESIGNS)/%.json $(A1_DESIGNS)/%.root.json $(A1_DESIGNS)/%.toml: $(A1_TREE)/.applied eco/a1_design.py
 	$(PYTHON) eco/a1_design.py $(A1_TREE) $* $(A1_DESIGNS)
 
 a1-bench-fhc_slice a1-bench-fhc_top: a1-bench-%: $(A1_DESIGNS)/%.json $(A1_DESIGNS)/%.toml

@@ -30,7 +30,7 @@ A1_BLOCKS_fhc_slice      :=
 A1_BLOCKS_fhc_top        := fhc_slice=$(A1_SYNTH_VIEWS_fhc_top)
 
 .PHONY: fhc_slice-a1 fhc_top-a1 a1-equiv-fhc_slice a1-equiv-fhc_top a1-equiv-a0-fhc_slice a1-equiv-a0-fhc_top \
-        a1-signoff-fhc_slice a1-signoff-fhc_top a1-eco-case a1-checks
+        a1-signoff-fhc_slice a1-signoff-fhc_top signoff-fhc_slice-a1 signoff-fhc_top-a1 a1-eco-case a1-checks
 
 # ----------------------------------------------------------------------------
 # Level rules: $(1) level
@@ -87,12 +87,14 @@ a1-equiv-a0-$(1): $(A1_DIR)/$(1)/rtl.f
 	if [ $$$$status -ne 1 ]; then echo "a1-equiv-a0-$(1): status $$$$status, not a proven difference"; exit 1; fi; \
 	echo "a1-equiv-a0-$(1): the A0 netlist differs from the A1 RTL, as it must"
 
-# Frozen base layers, equivalence, RTL and slack of the A1 layout. The
-# configuration's paths count from the A1 tree, as the design description's do.
-a1-signoff-$(1): $(A1_DIR)/$(1)/7_1_eco.gds
-	@test -f $(A1_DESIGNS)/$(1).json || { echo "a1-signoff-$(1): no $(A1_DESIGNS)/$(1).json"; exit 1; }
-	cd $(A1_TREE) && signoff run $(CURDIR)/signoff/$(1)-a1.toml --only frozen,equiv,rtl,slack -j $(THREADS) \
-	    --out $(CURDIR)/$(BUILD)/signoff/a1.$(1).eco
+# Frozen base layers, equivalence, RTL and slack of the A1 layout, and the
+# whole run. Both run from the project's root with the A1 description, whose
+# sources are the A1 tree's.
+a1-signoff-$(1): $(A1_DIR)/$(1)/7_1_eco.gds $(A1_DESIGNS)/$(1).root.json
+	signoff run signoff/$(1)-a1.toml --only frozen,equiv,rtl,slack -j $(THREADS) --out $(BUILD)/signoff/a1.$(1).eco
+
+signoff-$(1)-a1: $(A1_DIR)/$(1)/7_1_eco.gds $(A1_DESIGNS)/$(1).root.json
+	signoff run signoff/$(1)-a1.toml $(SIGNOFF_FLAGS)
 endef
 
 A1_GDS_BLOCKS_fhc_slice     :=

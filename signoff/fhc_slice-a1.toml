@@ -2,17 +2,17 @@
 # fhc_slice-a1.toml
 # Sign-off configuration of the slice's A1 metal change
 # ============================================================================
-# Runs start in the A1 tree, so paths count from there, as those of the A1
-# design description do. The build folders are variables, so that a layout
-# made elsewhere can be judged with -D.
+# Paths count from the project's root. The A1 design description names the
+# A1 tree's sources. The build folders are variables, so that a layout made
+# elsewhere can be judged with -D.
 
 include = "signoff/fhc_slice.limits.toml"
-design  = "$designs/fhc_slice.json"
+design  = "$designs/fhc_slice.root.json"
 
 [vars]
-a0      = "../.."
-a1      = ".."
-designs = "../designs"
+a0      = "build"
+a1      = "build/a1"
+designs = "build/a1/designs"
 
 [files]
 synth = "$a1/fhc_slice/1_synth.v"

@@ -2,18 +2,18 @@
 # fhc_top-a1.toml
 # Sign-off configuration of the top's A1 metal change
 # ============================================================================
-# Runs start in the A1 tree, so paths count from there, as those of the A1
-# design description do. The build folders are variables, so that a layout
-# made elsewhere can be judged with -D.
+# Paths count from the project's root. The A1 design description names the
+# A1 tree's sources. The build folders are variables, so that a layout made
+# elsewhere can be judged with -D.
 
 include = "signoff/fhc_top.limits.toml"
-design  = "$designs/fhc_top.json"
+design  = "$designs/fhc_top.root.json"
 
 [vars]
-a0          = "../.."
-a1          = ".."
-designs     = "../designs"
-slice_views = "../fhc_slice/views_final"
+a0          = "build"
+a1          = "build/a1"
+designs     = "build/a1/designs"
+slice_views = "build/a1/fhc_slice/views_final"
 
 [files]
 synth = "$a1/fhc_top/1_synth.v"
