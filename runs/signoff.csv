@@ -1,30 +1,30 @@
 name,figure,value
 fhc_slice,bench_hit_latency_cycles,6
-fhc_slice,cell_area_um2,4521.86
+fhc_slice,cell_area_um2,4441.59
 fhc_slice,core_area_um2,17629.7
 fhc_slice,die_area_um2,18223.8
 fhc_slice,excepted_endpoints,0
 fhc_slice,exceptions,4
-fhc_slice,hold_slack_ns,0.005814
+fhc_slice,hold_slack_ns,0.009881
 fhc_slice,period_ns,0.888
-fhc_slice,power_mw,63.2147
-fhc_slice,setup_slack_ns,0.028688
+fhc_slice,power_mw,63.2297
+fhc_slice,setup_slack_ns,0.03264
 fhc_slice,synth_cells,20380
 fhc_slice,timed_endpoints,29612
-fhc_slice,wire_length_um,241605
+fhc_slice,wire_length_um,243388
 fhc_top,bench_hot_handle_recovery_cycles,55
 fhc_top,bench_lookup_interval_128b_cycles,10
 fhc_top,bench_lookup_interval_32b_cycles,4
-fhc_top,cell_area_um2,12364
-fhc_top,core_area_um2,105682
-fhc_top,die_area_um2,107189
+fhc_top,cell_area_um2,11799.9
+fhc_top,core_area_um2,103262
+fhc_top,die_area_um2,104759
 fhc_top,excepted_endpoints,1024
 fhc_top,exceptions,20
-fhc_top,hold_slack_ns,0.004434
+fhc_top,hold_slack_ns,0.007194
 fhc_top,max_delays_ns,19.888
 fhc_top,period_ns,0.888
-fhc_top,power_mw,302.524
-fhc_top,setup_slack_ns,0.022944
-fhc_top,synth_cells,47365
+fhc_top,power_mw,302.723
+fhc_top,setup_slack_ns,0.018537
+fhc_top,synth_cells,47331
 fhc_top,timed_endpoints,76116
-fhc_top,wire_length_um,994719
+fhc_top,wire_length_um,960095
