@@ -45,11 +45,13 @@ python3 scripts/strip_ports.py --top "$level" --port scan_out "$netlist" "$work/
 # ports are compared as the boxes' inputs
 inputs='["in/ref.v", "in/net.v"]'
 clocks='["clk"]'
+wall=1200
 extra=()
 if [ ${#blocks[@]} -gt 0 ]; then
   test -f "$work/in/ref.v.boxes" || { echo "equiv.sh: no black-box file beside the reference"; exit 4; }
   inputs=$'\n  - [\'in/ref.v\', \'in/ref.v.boxes\']\n  - [\'in/net.v\', \'in/ref.v.boxes\']'
   clocks='["clk", "ring_clk"]'
+  wall=2400
   extra=("reset: {rst_n: 0, ring_rst_n: 0}" "reset_cycles: 16" "control_rule: off" "crossings: best_effort")
 fi
 
@@ -68,7 +70,7 @@ fi
   for line in "${extra[@]}"; do echo "$line"; done
   echo "constants: {scan_en: 0, test_mode: 0}"
   echo "threads: $threads"
-  echo "budget_wall_s: ${EQUIV_WALL:-1200}"
+  echo "budget_wall_s: ${EQUIV_WALL:-$wall}"
   echo "report_json: report.json"
   echo "log_file: equiv.log"
 } > "$work/job.yaml"
