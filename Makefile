@@ -129,17 +129,37 @@ top-bad-cases:
 # ----------------------------------------------------------------------------
 # One whole sign-off run at a time, the slice first, since the top's levels
 # check reads the slice's run. The top's flat timing reads both runs.
-.PHONY: signoff-fhc_slice signoff-fhc_top results
+.PHONY: signoff signoff-fhc_slice signoff-fhc_top results
+SIGNOFF_FLAGS ?= -j 8
+# The layouts repeat exactly at this thread count.
+SIGNOFF_THREADS ?= 8
 
 signoff-fhc_slice: fhc_slice-final
-	signoff run signoff/fhc_slice.toml
+	signoff run signoff/fhc_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-fhc_top: fhc_top-final
-	signoff run signoff/fhc_top.toml
+	signoff run signoff/fhc_top.toml $(SIGNOFF_FLAGS)
 
-# Every result from the committed files: layouts, views, pictures, both
-# whole sign-off runs and the project's own checks. Each step is its own
-# make call, so that each reads what the one before it wrote.
+# Every result from the committed files: both levels of A0 to GDS, the A1
+# change of each, the whole sign-off run of every level of both revisions,
+# the project's own checks on both and the hand-off sets. Each step is its
+# own make call, so that each reads what the one before it wrote, and every
+# step is made, so that the summary lists each one that failed.
+SIGNOFF_STEPS := fhc_slice-final fhc_top-final a1-tree fhc_slice-a1 fhc_top-a1 \
+                 signoff-fhc_slice signoff-fhc_top signoff-fhc_slice-a1 signoff-fhc_top-a1 \
+                 fhc_slice-checks fhc_top-checks equiv-final-fhc_slice equiv-final-fhc_top \
+                 a1-own-checks a1-checks base_layers-fhc_slice base_layers-fhc_top handoff
+
+signoff:
+	@mkdir -p $(BUILD)
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step $$(date -u +%H:%M:%S)"; \
+	    $(MAKE) --no-print-directory $$step THREADS=$(SIGNOFF_THREADS) || failed="$$failed $$step"; \
+	done; \
+	echo "== done $$(date -u +%H:%M:%S)"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 results:
 	$(MAKE) fhc_slice-final
 	$(MAKE) fhc_top-final

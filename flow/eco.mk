@@ -151,3 +151,28 @@ A1_CASE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21112
                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 a1-checks: a1-eco-case a1-equiv-fhc_slice a1-equiv-a0-fhc_slice a1-equiv-fhc_top a1-equiv-a0-fhc_top
+
+# ----------------------------------------------------------------------------
+# The project's own checks on A1
+# ----------------------------------------------------------------------------
+# Reset X check, scan trace and shift on the A1 netlists (the RTL half with
+# the two changed A1 files), flat timing over both A1 sign-off runs, and the
+# floorplan check of the A1 layouts. The clock tree is frozen, so the
+# slice's tree report is not made again.
+A1_OWN_ARGS = NETLIST_fhc_slice=$(A1_DIR)/fhc_slice/7_1_eco.v NETLIST_fhc_top=$(A1_DIR)/fhc_top/7_1_eco.v \
+              CHECKS_fhc_slice=$(A1_DIR)/fhc_slice/checks CHECKS_fhc_top=$(A1_DIR)/fhc_top/checks \
+              SIGNOFF_OUT_fhc_slice=$(BUILD)/signoff/fhc_slice-a1 SIGNOFF_OUT_fhc_top=$(BUILD)/signoff/fhc_top-a1 \
+              RTL_REPLACE="$(A1_TREE)/rtl/slice/fhc_slice.sv $(A1_TREE)/rtl/top/fhc_permission_cache.sv"
+
+.PHONY: a1-own-checks
+a1-own-checks: $(A1_DIR)/fhc_slice/7_1_eco.def $(A1_DIR)/fhc_top/7_1_eco.def
+	@failed=0; \
+	for check in fhc_slice-reset_xcheck fhc_slice-scan_shift fhc_top-reset_xcheck fhc_top-scan_shift fhc_top-flat_timing; do \
+	    $(MAKE) --no-print-directory $$check $(A1_OWN_ARGS) || failed=1; \
+	done; \
+	$(PYTHON) scripts/check_floorplan.py --level fhc_slice --def $(A1_DIR)/fhc_slice/7_1_eco.def --platform $(PLATFORM_DIR) \
+	    --report $(A1_DIR)/fhc_slice/reports/7_1_check_floorplan.rpt || failed=1; \
+	$(PYTHON) scripts/check_floorplan.py --level fhc_top --def $(A1_DIR)/fhc_top/7_1_eco.def --platform $(PLATFORM_DIR) \
+	    --lef $(A1_SLICE_VIEWS)/fhc_slice.lef --block-scan $(BUILD)/fhc_slice/reports/3_2_scan_chains.rpt \
+	    --report $(A1_DIR)/fhc_top/reports/7_1_check_floorplan.rpt || failed=1; \
+	exit $$failed
