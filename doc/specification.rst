@@ -192,8 +192,9 @@ are about 23,000 and the rest mostly the queues at both ends of the strip. Its
 planned size of 18,000 is corrected accordingly: the lanes' state and handle
 buffers alone hold 5,400 flops. The slice lies well within its ceiling of 52,000 cells. The top exceeds its
 ceiling of 36,000 cells and stays within the 1.5 times that the sign-off size
-check allows a synthesized netlist. The whole block is about 129,000
-synthesized cells against the estimate of 122,000.
+check allows a synthesized netlist. The whole block synthesizes to 128,885
+cells. Its estimate of about 122,000 is of placed cells, which section 5.4
+compares with the final layouts.
 
 5.2 Throughput and latency
 --------------------------
@@ -225,6 +226,170 @@ West input to first register               500 ps     355 ps budget, registered 
 Slice port                                 610 ps     250 ps budget each way inside the slice
 ========================================== ========== ===========================================
 
+5.4 Placed cells
+----------------
+
+Placed cells are the instances of a final layout other than fill, tap and decap
+cells and macros. Taps are counted apart. The counts of sections 5.4 to 5.6 are
+those of each level's size reports (``make size-fhc_slice`` and
+``make size-fhc_top``) on the final layouts, which are listed in the following
+table.
+
+=============== ========= ============ ======== ======= ============
+Level           Instances Synthesized  Placed   Taps    Placed, all
+=============== ========= ============ ======== ======= ============
+``fhc_slice``   4         20,380       25,463   2,492   101,852
+``fhc_top``     1         47,331       67,482   3,200   67,482
+Block                     128,851               13,168  169,334
+=============== ========= ============ ======== ======= ============
+
+The block places 169,334 cells, 139% of the estimate of 122,000. Synthesis
+alone is 6% above it, and layout adds 40,483 cells, of which hold repair adds
+10,378 and setup, slew and load repair 21,805. The origin of each level's
+placed cells is given in the following table. Repair names its cells by kind,
+and the cells kept from synthesis keep their names.
+
+=============================== ========= =========
+Origin                          Slice     Top
+=============================== ========= =========
+Synthesis                       19,960    46,872
+Hold repair                     1,382     4,850
+Setup, slew and load repair     2,336     12,461
+Port buffers                    716       878
+Clock tree                      488       857
+Spares                          567       1,550
+Tie cells                       14        14
+Total                           25,463    67,482
+=============================== ========= =========
+
+5.5 Registers and queues
+------------------------
+
+The top's 17,944 synthesized registers are listed by unit in the following
+table. The slice's 6,811 are 2,960 in the tracker, 1,818 in the result queue,
+779 in the PLRU state and 1,254 in the pipeline and ports.
+
+============================== =========
+Unit                           Registers
+============================== =========
+``u_lane0`` to ``u_lane3``     8,244
+``u_permission_cache``         2,742
+``u_response_queue``           1,860
+``u_dispatch``                 1,549
+``u_result_merge``             1,377
+``u_request_ingest``           563
+``u_fill_router``              558
+``u_ring_registers``           419
+``u_event_counters``           246
+Slice chain stages and flags   242
+``u_key_control``              142
+``u_core_reset_synchronizer``  2
+Total                          17,944
+============================== =========
+
+A queue whose entry is freed ``L`` cycles after it is taken sustains one entry
+every ``I`` cycles with ``ceil(L / I)`` entries. The block must sustain
+``I = 4`` at 32-byte handles and 10 at 128 bytes, and fingerprint bits 1:0 may
+send every lookup to one slice, so each slice's queues must carry the whole
+rate. A lane starts a lookup every 16 cycles at 32 bytes. The loops below are
+counted from the RTL with the west and fill ports ready. Each queue is listed
+in the following table with its derived depth at 32 bytes, which also covers
+128 bytes.
+
+=========================== ======= ===== ====== ===== ===== ======= ===========
+Queue                       Copies  Depth Bits   L     I     Derived Extra flops
+=========================== ======= ===== ====== ===== ===== ======= ===========
+Lane request slots          4       2     167    18    16    2       0
+Dispatch queue              4       2     167    5     4     2       0
+Slice result queue          4       8     226    7     4     2       5,424
+Merge node                  3       2     226    2     4     1       678
+Response queue              1       8     203    7     4     2       1,218
+Permission notice queue     1       8     32     \-    \-    stated  0
+Slice tracker               4       16    167    \-    \-    \-      \-
+=========================== ======= ===== ====== ===== ===== ======= ===========
+
+The loops are as follows. A lane slot is held from the start of a hash until
+dispatch takes its fingerprint, 16 cycles of hashing and two of the pick. A
+dispatch credit returns five cycles after the lane is picked. A slice result-
+queue claim is taken when the lookup is accepted in cycle 0 and freed when its
+result leaves in cycle 6, and ``lookup_ready`` follows from a register. A merge
+node readies an input a cycle ahead, only while it has room without a pop. The
+permission cache counts seven places as owed to the response queue: the lookup
+taken, S0 to S3, the response register and the push that the free count has not
+yet seen. The notice queue's depth is stated in the interface datasheet,
+section 6.3, and its drain is set by firmware.
+
+The slice's result queue, the merge nodes and the response queue are deeper
+than their loops need. Cut to the derived depths they would give up 7,320
+flops with their clock gates and read multiplexers. They are listed as
+area-recovery items and are not changed. Their extra entries let the lookups
+that one fill releases leave at one a cycle, so a cut must first pass the top
+bench's workload run at both handle sizes.
+
+The tracker's 16 entries are the slice's sizing parameter (section 5.1) and are
+stated in the interface datasheet. Lookups that hit hold an entry for about
+4 cycles, from acceptance to S3, so at ``I = 4`` they need one entry, and three
+with the A1 threshold of two. The other 13 park misses until firmware answers
+them, which covers a fill turnaround of 52 cycles (46 ns) while every lookup of
+one slice misses. No document bounds the fill turnaround, so this depth is not
+derived and no recovery is claimed for it.
+
+5.6 Hold buffers
+----------------
+
+Hold repair at FF with a 6 ps margin adds buffers named ``hold<N>``, of cells
+``BUFx2`` to ``BUFx6f`` (the kit's ``HB`` delay cells have fractional drives,
+which the flow keeps from the optimizer). Each buffer is classed by the
+endpoints that it feeds, traced forward through buffers, and through logic
+where a buffer feeds a gate. Scan shift is a scan flop's SI pin, a scan output,
+or the D pin of a top stage flop on a slice chain. SRAM is any SRAM pin, slice
+pin is any pin of a slice instance, and functional is a flop's D pin or an
+output port. A buffer that feeds several classes counts in the first of that
+order. The buffers of the final layouts are listed in the following table,
+with those of the layouts before the chains were stitched by clock leaf.
+
+=================== ============= ============= ============= =============
+Class               Slice, before Slice         Top, before   Top
+=================== ============= ============= ============= =============
+Scan shift          2,386         813           10,238        2,435
+SRAM                67            140           192           179
+Slice pin                                       0             0
+Functional          410           429           1,708         2,236
+Total               2,863         1,382         12,138        4,850
+Area (um2)          218.1         116.8         1,002.0       406.5
+Buffers per flop    0.42          0.20          0.68          0.27
+=================== ============= ============= ============= =============
+
+Every chain link runs from a flop's QN straight to the next flop's SI with no
+logic, so its data path is the clock-to-QN alone, 36 to 47 ps at FF. Neither
+the distance between neighbours nor their skew decides which links need a
+buffer. The depth at which the two flops' clock paths part does, because the
+hold check applies the 5% early and late derate to both clock paths and gives
+back only the part that they share: 20 to 21 ps on links within one leaf net
+and 6 ps on links whose paths part five cells above the flops (ten slice links
+timed at FF). Links within one leaf net keep 24 to 33 ps of slack unbuffered,
+and a link across leaves needs about 14 ps more. The link counts of the layouts
+stitched before the tree are listed in the following table.
+
+=============================== ======= ======== ======= ========
+Clock cells below the parting   Slice   Buffered Top     Buffered
+=============================== ======= ======== ======= ========
+0 (one leaf net)                1,335   1        5,335   0
+1 to 2                          883     2        2,634   24
+3 to 5                          4,514   2,199    6,669   3,191
+6 or more                       0       0        3,008   2,613
+=============================== ======= ======== ======= ========
+
+The chains are stitched by location after global placement, before the tree
+exists, and 80% of the slice's links and 70% of the top's then joined flops on
+different leaf nets. After the tree the clock tree stage stitches each chain
+again, with its flops and its two ends kept, leaf net by leaf net and nearest
+first within each (``flow/4_1_cts.tcl``). The links across leaves fall from
+5,434 to 978 in the slice and from 12,249 to 1,852 at the top, and the block's
+scan shift buffers from 19,782 to 5,687. The SI check cannot be dropped from
+functional repair instead, because the shift mode holds the same check at any
+period.
+
 6 Floorplan
 ===========
 
@@ -246,26 +411,135 @@ taps and repair buffers.
 6.2 Top
 -------
 
-The top's die is 473.7 x 226.3 um (2.09:1) with the four slices in a row along
-the south, 4 um apart, and a strip 52 um deep along the north. West pins (``req_``,
-``rsp_``) lie within the strip's part of the west edge, the fill, miss and ring
-pins and the clock on the north edge, and the scan pins on the east edge.
-Request ingest and the response queue stand against the west pins and the lanes
-beside them; dispatch, the result merge and the fill router run along the strip
-above the slices' port edges. The four permission SRAMs stand in a column west of
-slice 0, because in the strip they blocked the buses that cross it (section 6.3).
+The top's die is 473.7 x 221.1 um (104,758 um2, 2.14:1) with the four slices in
+a row along the south, 4 um apart, and a strip 46.9 um deep along the north. The
+west pins (``req_``, ``rsp_``) lie within the strip's part of the west edge.
+The fill, miss and ring pins and the clock are on the north edge. The ports of
+each slice's scan chains (``scan_in[70]`` to ``scan_in[181]`` and the same
+``scan_out`` indices, 28 chains a slice) are on the north edge straight above
+that slice's own scan pins, over the 12 um at its east end. The stage flops of
+those chains stand beside their ports. The scan ports of the top's own chains,
+``scan_en`` and ``test_mode`` are on the east edge. Request ingest and the
+response queue stand against the west pins and the lanes beside them. Dispatch,
+the result merge and the fill router run along the strip above the slices' port
+edges. The four permission SRAMs stand in a column west of slice 0.
 
-6.3 Utilization of the top
---------------------------
+6.3 Utilization and outline of the top
+--------------------------------------
 
 Utilization counts standard cells (taps and spares in, fill and decap out) over
-the core less macros, slices and their keep-outs. The strip's depth is set by
-the buses that cross it, not by the cells, so the top cannot reach its target of
-52% without congestion. The outlines tried at placement are recorded in
-``runs/fhc_top_outline.rst``. The plan's strip of 46 um placed at 44.0% with
-13,329 tracks of global-route overflow, and a 40 um strip at 51.4% with 23,275.
-A 52 um strip gives 40.3% with 854, and was taken. The miss stays listed with
-its cause.
+the core less macros, slices and their keep-outs. The outline's goal is a die of
+at most 104,800 um2. It is the frozen design's final cell area (12,364 um2) at
+the target of 52% of the core less slices, SRAMs and keep-outs, with the die
+margins of the frozen outline. Because the slices and the column fix the width,
+the goal sets the strip's depth at 46.9 um.
+
+The strip's depth is set by the horizontal tracks that the buses need where
+they cross it (section 6.4). The first outlines kept the slice chains' ports on
+the east edge, and a strip of 46 um overflowed in global routing, so 52 um was
+built (``runs/fhc_top_outline.rst``). Three further attempts are recorded in
+``runs/fhc_top_outline_2.rst``. Moving the SRAMs into the strip east of the
+lanes scattered the response path and failed. Moving them to the strip's west
+end met the goal with a 62 um strip at an aspect of 1.87. Moving the slice
+chains' ports to the north edge above each slice takes 170 scan nets off the
+busiest cut, and the 46.9 um strip then routes with the congestion of the old
+52 um strip. That outline was taken.
+
+6.4 Horizontal track budget of the strip
+----------------------------------------
+
+Every bus between the lanes, dispatch, the result merge and the slices runs
+along the strip, because the slices leave no horizontal layer free below it.
+The strip must therefore be deep enough for the horizontal tracks that cross
+each channel between slices. The budget counts, at a vertical cut through each
+channel's centre and at the west end of slice 0, the signal nets that have pins
+on both sides of the cut and at least one pin on or above the slices' port
+edge. Each net is named after the port, slice pin or register that it, or the
+buffer chain it belongs to, connects. Nets of the scan chains, the scan enable
+tree and the slice chains' stage flops are counted apart. The supply is the M2,
+M4 and M6 tracks from the top of the slices' halo (173.18 um) to the top of the
+core (225.18 um), less the tracks that the M2 follow-pins and the M6 straps
+cover at the cut, times 0.75 for the global router's capacity adjustment of
+0.25. The count is made by ``scripts/track_budget.py`` (make target
+``track_budget-fhc_top``).
+
+The supply of the 52 um strip at a channel is given in the following table.
+
+===== ====== ========== ===== ======
+Layer Tracks Power grid Free  Usable
+===== ====== ========== ===== ======
+M2    1,348  192        1,156 867
+M4    1,083  0          1,083 812
+M6    813    100        713   535
+Total 3,244  292        2,952 2,214
+===== ====== ========== ===== ======
+
+M2 has seven tracks in each 270 nm row, of which the follow-pin covers one.
+Each M6 strap (0.288 um wide) covers five tracks, and M4 carries no supply wire
+in the strip. The strip thus offers 42.6 usable tracks per um of depth.
+
+The figures that follow are from one run of the top's layout, its
+``3_4_detail_place.def`` and ``6_final.def``, read with the checkout at commit
+``2217edd``. That layout was built before this commit, which only redraws the
+vias on the SRAM supply pins and changes neither the floorplan nor the straps.
+The busiest cuts are listed in the following table. It gives the nets of
+both layouts and the scan nets of the routed one, with its ratio of demand to
+usable supply, the strip depth that the demand needs at 75% usable tracks and
+the tracks in use across the cut within the strip.
+
+=================== ====== ====== ===== ==== ===== ========== ======
+Cut                 x (um) Placed Final Scan Ratio Depth (um) Routed
+=================== ====== ====== ===== ==== ===== ========== ======
+West end of slice 0 32.11  798    810   164  0.37  19.0       751
+Slices 0 and 1      141.24 1,440  1,481 212  0.67  34.8       1,442
+Slices 1 and 2      252.36 1,565  1,598 231  0.72  37.5       1,582
+Slices 2 and 3      363.50 1,968  1,971 459  0.89  46.3       1,880
+=================== ====== ====== ===== ==== ===== ========== ======
+
+The buses across the busiest cut, the channel between slices 2 and 3, are
+given in the following table for the routed layout.
+
+================================================ =====
+Bus                                              Nets
+================================================ =====
+Slice port ``update_data``                       117
+Slice port ``result_data``                       114
+``u_key_control.key``                            108
+``u_dispatch.g_queue.u_queue.g_entry.context_q`` 103
+Slice port ``result_context``                    102
+``u_lane3.state_p``                              93
+Slice port ``update_fingerprint``                64
+``u_dispatch.launch_fingerprint_q``              61
+``u_lane3.word_operand``                         57
+``u_lane3.operand_fold_r1``                      57
+Other buses (109)                                636
+Scan, top chains                                 244
+Scan, slice chains and ``test_mode``             170
+Scan, scan enable tree                           45
+Total                                            1,971
+================================================ =====
+
+Demand rises from west to east. At the busiest cut the buses of the slice
+ports (update data and fingerprint, result data and context) and dispatch's
+queues cross together with the 128-bit hash key, which runs from key control
+east of the cut to the lanes, and with lane 3, whose cells stand on both sides
+of it. Scan nets take 459 of the 1,971 nets there (23%). The slice chains of
+slices 0 to 2 take 170 (with ``test_mode``) between their stage flops at the
+east edge and the slices, and the top's chains take 244, since every chain
+starts and ends on a flop beside the east ports. At the other two channels
+scan takes 14%.
+
+At 75% usable tracks the busiest cut needs a strip 46.3 um deep, or 35.5 um
+without its scan nets, against the 52 um built. This is a lower bound, because
+each net is counted once at a cut and M2 also serves the cells' pins and local
+nets. It agrees with the 46 um strip of the plan, which overflowed in global
+routing (section 6.3). The detailed router used 1,880 tracks across the busiest
+cut within the strip (646 on M2, 682 on M4 and 552 on M6) and 97 more in the
+halo below it, close to the 1,971 nets counted. A placement rebuilt from the
+checkout at ``2217edd`` gives 1,884 nets at this cut, 366 of them scan, and
+needs 44.2 um, so the count varies by about 5% between placement runs. The
+slice chains' ports have since moved to the north edge (section 6.2), which
+takes their nets off every cut.
 
 7 Clock tree, power and layers
 ==============================
@@ -312,6 +586,45 @@ spare gates. The first maps gid 0 to the anonymous gid under root squash, by
 widening the select of the effective-gid multiplexer in the permission cache
 (``gid_select``). The second moves the slice's lookup-ready threshold from 0 to
 2, by changing the compare on the registered free count.
+
+8.1 A1 RTL and benches
+----------------------
+
+The A1 RTL is kept as two patches for ``patch -p1`` from the project root, so
+that the A0 sources stay as taped out. ``eco/a1_rtl.patch`` sets
+``LOOKUP_READY_THRESHOLD`` to 2 and makes ``gid_select`` the OR of
+``all_squash`` with ``root_squash`` AND a zero gid. The gid zero detect is
+combinational on the S3 register, because the metal change can add no
+register. ``eco/a1_bench.patch`` adds the A1 cases in
+``tb/slice/fhc_slice_tb_a1.svh`` and ``tb/top/fhc_top_tb_a1.svh``.
+
+With ``+a1`` both benches check the A1 rules: the slice bench takes the
+threshold of two free entries, and the top bench's reference maps gid 0 under
+root squash. The slice's ``a1_tracker`` run replaces its ``tracker`` run. It
+checks that misses are taken in consecutive cycles until exactly two entries
+are free, that a hit then holds the third entry until S3, and that two holds
+are taken with the other 14 entries parked and their fills queued behind the
+holds. The top's ``permission`` run is followed by every flavor code under each
+of the four squash settings, with uid and gid each 0 or not, and under root
+squash alone a single set bit in each position of either ID.
+
+The sign-off command resolves every path of a configuration and of a design
+description against its working folder. The A1 runs are therefore made inside
+``build/a1/tree``, with descriptions generated in ``build/a1/designs`` that
+hold the A0 runs with ``+a1`` added. The make targets are listed in the
+following table.
+
+=========================== ==========================================================
+Target                      Action
+=========================== ==========================================================
+``a1-tree``                 files listed by git, both patches applied, in ``build/a1/tree``
+``a1-bench-fhc_slice``      design and bench checks of the A1 slice bench on the A1 RTL
+``a1-bench-fhc_top``        design and bench checks of the A1 top bench on the A1 RTL
+``a1-fails-on-a0``          an A1 case of each bench on the A0 RTL, which must fail
+``a1-a0-bench-fhc_slice``   A0 runs on the A0 RTL with the bench patch applied
+``a1-a0-bench-fhc_top``     the same for the top
+``a1-patch-check``          both patches against a fresh copy of the working files
+=========================== ==========================================================
 
 9 Verification
 ==============

@@ -88,6 +88,37 @@ proc plan_inst {name} { return [dict get $::inst_by_name $name] }
 proc plan_net {name} { return [dict get $::net_by_name $name] }
 
 # ----------------------------------------------------------------------------
+# Buffered copies of the patch inputs
+# ----------------------------------------------------------------------------
+# A scan flop drives its QN weakly, and at the top the patch's wire to a spare
+# cluster broke the slew limit on two gid bits. With eco_buffered_inputs set,
+# a patch input whose net already feeds a buffer of the repair reads that
+# buffer's copy, which carries the same value. Hold buffers are left out,
+# since their delay would fall on the patch path.
+set copies 0
+if {$eco_buffered_inputs} {
+    dict for {signal net_name} $plan_inputs {
+        set copy ""
+        foreach iterm [[plan_net $net_name] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match hold* [$inst getName]] ||
+                ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set copy [$output getNet] }
+            }
+            if {$copy ne ""} { break }
+        }
+        if {$copy ne ""} {
+            dict set plan_inputs $signal [string map {\\ {}} [$copy getName]]
+            incr copies
+        }
+    }
+}
+puts "7_1_eco inputs: $copies of [dict size $plan_inputs] read a buffered copy"
+
+# ----------------------------------------------------------------------------
 # Timing before
 # ----------------------------------------------------------------------------
 proc path_slack {delay scene through} {

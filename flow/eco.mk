@@ -150,7 +150,7 @@ A1_CASE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_21112
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-a1-checks: a1-eco-case a1-equiv-fhc_slice a1-equiv-a0-fhc_slice a1-equiv-fhc_top a1-equiv-a0-fhc_top
+a1-checks: a1-eco-case a1-equiv-fhc_slice a1-equiv-a0-fhc_slice a1-equiv-fhc_top a1-gate-fhc_top
 
 # ----------------------------------------------------------------------------
 # The project's own checks on A1
@@ -176,3 +176,37 @@ a1-own-checks: $(A1_DIR)/fhc_slice/7_1_eco.def $(A1_DIR)/fhc_top/7_1_eco.def
 	    --lef $(A1_SLICE_VIEWS)/fhc_slice.lef --block-scan $(BUILD)/fhc_slice/reports/3_2_scan_chains.rpt \
 	    --report $(A1_DIR)/fhc_top/reports/7_1_check_floorplan.rpt || failed=1; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# A1 case on the final netlists of the top
+# ----------------------------------------------------------------------------
+# The equivalence checker gives no answer on the top's A0 netlist against
+# the A1 RTL, so the difference is shown by simulation: the top bench's A1
+# squash case runs on the gate netlists of both revisions (each with its own
+# slice netlist), and must fail on A0 with the gid-0 answers and pass on A1.
+A1_GATE       := $(A1_DIR)/gate
+A1_GATE_CASE  := +test=permission +seed=3 +a1
+A1_GATE_SAYS  := A1 squash: [0-9]* requests, [1-9][0-9]* answered wrong
+A1_GATE_BENCH := rtl/common/fhc_pkg.sv tb/models/fhc_fault_pkg.sv $(A1_TREE)/tb/top/fhc_top_tb_pkg.sv $(MEMORY_MODELS) \
+                 tb/models/ICGx1_ASAP7_75t_R.sv $(GATE_MODELS)
+
+define a1_gate_list
+	@mkdir -p $(A1_GATE)
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(2) > $(A1_GATE)/$(1)_slice.v
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(3) > $(A1_GATE)/$(1)_top.v
+	@printf '%s\n' $(A1_GATE_BENCH) $(A1_GATE)/$(1)_slice.v $(A1_GATE)/$(1)_top.v +incdir+$(A1_TREE)/tb/top \
+	    $(A1_TREE)/tb/top/fhc_top_tb.sv > $(A1_GATE)/$(1).f
+endef
+
+.PHONY: a1-gate-fhc_top
+a1-gate-fhc_top: $(A1_TREE)/.applied $(A1_DIR)/fhc_top/7_1_eco.v $(A1_DIR)/fhc_slice/7_1_eco.v
+	$(call a1_gate_list,a0,$(A1_START_fhc_slice)/6_final.v,$(A1_START_fhc_top)/6_final.v)
+	$(call a1_gate_list,a1,$(A1_DIR)/fhc_slice/7_1_eco.v,$(A1_DIR)/fhc_top/7_1_eco.v)
+	@if $(call run_check_gate_sim,$(A1_GATE)/a0.f,fhc_top_tb,$(A1_GATE)/a0_permission.log,$(A1_GATE_CASE)); then \
+	    echo "a1-gate-fhc_top: the A1 case passed on the A0 netlists"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(A1_GATE)/a0_permission.log && grep -q "$(A1_GATE_SAYS)" $(A1_GATE)/a0_permission.log || \
+	    { echo "a1-gate-fhc_top: the A0 run failed without the A1 squash error"; exit 1; }
+	@$(call run_check_gate_sim,$(A1_GATE)/a1.f,fhc_top_tb,$(A1_GATE)/a1_permission.log,$(A1_GATE_CASE)) || \
+	    { echo "a1-gate-fhc_top: the A1 case failed on the A1 netlists"; exit 1; }
+	@grep -h "A1 squash" $(A1_GATE)/a0_permission.log $(A1_GATE)/a1_permission.log
+	@echo "a1-gate-fhc_top: the A0 netlists differ from A1 in the A1 case, and the A1 netlists pass it"

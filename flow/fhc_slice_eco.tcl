@@ -31,3 +31,6 @@ set eco_outputs {ready}
 # Patch inputs held in a quarter of the random vectors, so that the change
 # is met; counts of 1 and 2 are common enough without.
 set eco_case {}
+
+# Patch inputs read their registers directly
+set eco_buffered_inputs  0

@@ -45,3 +45,6 @@ set eco_case {all_n 1 root_n 0}
 for {set bit 0} {$bit < 32} {incr bit} {
     lappend eco_case gid${bit}_n 1
 }
+
+# Patch inputs read a buffer of the repair where their register feeds one
+set eco_buffered_inputs  1

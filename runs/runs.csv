@@ -28,3 +28,12 @@ own_checks_2,fhc_top,checks,18.0,0.0,4.5,,,,,47.3,flat timing over both sign-off
 own_checks_2,fhc_slice,checks,,,,,,,,57.3,clock insertion 261.6 ps and skew 28.3 ps; reset and scan checks pass; spares 15.5 um
 signoff_fhc_top_3,fhc_top,signoff,22.9,0.0,4.4,0,1829,12364,47365,47.3,whole run: SIGNOFF FAIL on drc M4.W.3 alone (slice's via VIA45_1_2_58_58); 28 checks pass; recorded
 rtl_freeze,both,rtl,,,,,,,,,RTL frozen at commit d57be04; later changes need a reason from a report a review or a failing test
+trial_b,fhc_top,3_4_detail_place,-41.8,-642.4,,166380,,,,,outline attempt: no column and SRAM row in the strip at x 100 um; die 102806 um2; repair stopped at the hold buffer limit
+trial_b2,fhc_top,5_1_global_route,4.3,0.0,7.0,0,,,,,outline attempt: no column and SRAM row at the strip's west end; die 104718 um2; aspect 1.87; 5408 tracks over adjusted capacity
+trial_n,fhc_top,5_1_global_route,8.8,0.0,6.7,0,,,,44.7,outline attempt taken: slice chain ports on the north edge; strip 46.9 um; die 104758 um2; 2323 tracks over adjusted capacity
+signoff_fhc_top_drc,fhc_top,signoff,,,,,0,,,,--only drc on the redrawn SRAM pin vias: no M4.W.3 marker
+signoff_fhc_slice_3,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20380,56.3,whole run: SIGNOFF PASS (28); chains stitched by clock leaf; hold buffers 1382; recorded
+signoff_fhc_top_4,fhc_top,signoff,18.5,0.0,7.2,0,0,11800,47331,49.7,whole run: SIGNOFF PASS (29); die 104759 um2 at its goal; hold buffers 4850; recorded
+own_checks_3,fhc_top,checks,13.4,0.0,7.2,,,,,49.7,flat timing over both sign-off runs at 3 corners and 2 modes; block-wide insertion 430.2 ps and skew 47.9 ps; reset and scan checks pass
+own_checks_3,fhc_slice,checks,,,,,,,,56.3,clock insertion 263.4 ps and skew 28.1 ps; reset and scan checks pass; spares 15.5 um
+signoff_fhc_slice-a1_1,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,A1 whole run: SIGNOFF PASS (29) with frozen; 4 spare gates; 13 nets rerouted; recorded
