@@ -12,8 +12,8 @@ Nules-FHC integration
 =======
 
 Nules-FHC is delivered as the hardened top ``fhc_top`` with four placements of
-the hardened slice ``fhc_slice`` inside it. The top is about 456 x 214 um and
-routes on M1 to M7; its supplies are joined on M7. Its ports, registers and
+the hardened slice ``fhc_slice`` inside it. The top's die is 473.742 x
+221.13 um and it routes on M1 to M7. Its supplies are joined on M7. Its ports, registers and
 behaviour are given in the interface datasheet (``interface.rst``) and its
 structure in the design specification (``specification.rst``).
 
@@ -90,3 +90,86 @@ every clock gate is open. The block has 182 chains of at most 256 flops, one
 clock domain each: bits 67:0 are the top's ``clk`` chains, 69:68 its
 ``ring_clk`` chains, and each slice's 28 chains follow in slice order. The four
 reset-synchroniser flops are not on any chain.
+
+The pins of the top's own chains, ``scan_en`` and ``test_mode`` are on the east
+edge. The pins of each slice's chains (``scan_in`` and ``scan_out`` 70 to 181)
+are on the north edge, over the 12 um at the east end of that slice. The other
+edges are as the interface datasheet gives them: requests and responses on the
+west, fill, miss, ring, clock and reset on the north.
+
+6 Hand-off sets
+===============
+
+Each revision is handed off as one folder a level, ``build/handoff/A0/LEVEL``
+and ``build/handoff/A1/LEVEL``, written by ``make handoff`` (or
+``handoff-A0`` and ``handoff-A1`` alone) and never committed. A0 is taken from
+the first layouts in ``build/LEVEL``. A1 is the metal-only respin of them,
+taken from the ECO stage's results in ``build/a1/LEVEL`` after the make
+targets ``fhc_slice-a1`` and ``fhc_top-a1``. The results are copied and compared with their sources before
+a set is written, so a rebuild that lands during the copy stops the hand-off.
+The top's set is refused unless the top was built on the slice views that the
+slice's set of the same revision holds. A1 must keep every layer of A0 below
+M1, which ``make base_layers-fhc_slice`` and ``base_layers-fhc_top`` check by
+XOR (run record "Base layers of A1 against A0").
+
+Every set holds the files in the following table, named after its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+   * - Database, layout
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - final stage of the layout flow (A1: the ECO stage); the database is
+       the layout tool's own format
+   * - GDS
+     - ``LEVEL.gds``
+     - final DEF merged with the kit's cell GDS; the top holds the slice's GDS
+       of the same revision, the SRAMs stand as their LEF abstracts
+   * - Abstract
+     - ``LEVEL.lef``
+     - written in the slow-corner session of the timing views
+   * - Timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - one layout-tool session a corner, on the final database and its SPEF,
+       from the functional constraints without ``set_driving_cell``
+       (``LEVEL_views.sdc``); the top's session of each corner reads the
+       slice's model of that corner
+   * - Netlist
+     - ``LEVEL.v``
+     - final stage, scan inserted, spares tied
+   * - Parasitics
+     - ``LEVEL.spef``
+     - one extraction with the kit's RC rules, for every corner
+   * - Constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - functional and shift modes, as committed
+   * - Checksums, notes
+     - ``SHA256SUMS``, ``NOTES``
+     - written with the set
+
+The slice's views are the final views of its own flow. The top's are written
+for the hand-off by the same view script with the top's settings.
+
+Only one extraction can be made. The kit's RC rules hold a single model, and
+the layout tool extracts one model of the rules a run, so one SPEF serves the
+slow, typical and fast corners and the parasitics carry no corner spread. The
+sign-off runs' three corner SPEF files are likewise one extraction.
+
+The SRAMs have a typical timing view only, which is read at every corner with
+a cell-delay derate of 0.90 early and 1.10 late. The figures in the following
+table rest on that view and are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimated part
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - arcs of paths that start or end at an SRAM pin
+   * - Setup slack at SS, hold slack at FF, flat timing
+     - paths to and from the SRAMs
+   * - Insertion delay and skew at SS and FF
+     - latency at the SRAMs' clock pins, whose load is the typical view's
