@@ -141,7 +141,8 @@ that level's testbench). Model runs are those of ``make model``.
      - moderate
      - Firmware may have at most two unreleased holds per slice on A1, counted
        by fingerprint bits 1:0 (interface section 5.4).
-     - protocol message model (A1 configuration)
+     - protocol message model (A1 configuration); A1 slice bench
+       ``a1_tracker`` (two holds accepted with 14 entries parked by misses)
    * - C5
      - A double-bit error in a hot handle's data word answered ECC for ever, as
        the hit refreshed its way.

@@ -11,67 +11,78 @@ ring.
 
 ![Top level after routing: the clock tree's wires over the permission SRAM column, four slices along the south and the top logic in the north strip](doc/images/fhc_top_final.png)
 
-**Status.** Both levels are routed to GDS. The slice's whole sign-off run ends
-`SIGNOFF PASS fhc_slice` (record `runs/signoff_fhc_slice_2.rst`). The top's
-whole sign-off run ends `SIGNOFF FAIL` on one DRC rule in the slice's vias
-(`runs/signoff_fhc_top_3.rst`); it and the other open items are listed below. The project's own checks pass on both final layouts, flat
-timing across the hierarchy included (`runs/own_checks_2.rst`).
+**Status.** Both levels of both revisions are routed to GDS. A0 is the closed
+layout of the frozen RTL. A1 is its metal-only respin from spare gates, with
+the two changes of the requirements (gid 0 squashed under root squash, and
+`lookup_ready` falling at two free tracker entries). Whole sign-off runs:
+`SIGNOFF PASS fhc_slice` and `SIGNOFF PASS fhc_top` for A0
+(`runs/signoff_fhc_slice_3.rst`, `runs/signoff_fhc_top_4.rst`) and
+`SIGNOFF PASS fhc_slice-a1` (`runs/a1_eco.rst`). RELEASE_STATUS The project's own
+checks pass on A0 (`runs/own_checks_3.rst`) and on A1 (`runs/a1_eco.rst`).
+Figures are from the layouts of commit `8edf3af` (A0) and `635cb61` (A1).
 
 **RTL freeze.** The RTL is frozen at commit `d57be04` (the last change to
-`rtl/`); both levels' layouts and sign-off runs above are of that RTL. Later
-RTL changes need a reason from a report, a review or a failing test, named in
-their commit.
+`rtl/`). A1's RTL is that RTL with the patch `eco/a1_rtl.patch`, which make
+applies to a copy of the tree in `build/a1/tree`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`). Every
-figure that rests on the SRAMs' typical-only model is an estimate.
+figure that rests on the SRAMs' typical-only model is an estimate. A1 figures
+are given where they differ from A0's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +28.7 ps | +22.9 ps | `signoff_fhc_slice_2`, `signoff_fhc_top_3` |
-| Hold at FF | >= 0 | +5.8 ps | +4.4 ps | `signoff_fhc_slice_2`, `signoff_fhc_top_3` |
-| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +18.0 ps, hold +4.5 ps (FF) | `own_checks_2` |
-| Lookup interval, 32-byte handles | 4 cycles | | 4.00 | top bench `workload` |
-| Lookup interval, 128-byte handles | 10 cycles | | 10.00 | top bench `workload` |
+| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +18.5 ps; A1 A1_TOP_SETUP | `signoff_fhc_slice_3`, `signoff_fhc_top_4`, A1 runs |
+| Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.2 ps; A1 A1_TOP_HOLD | as above |
+| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +13.4 ps, hold +7.2 ps; A1 A1_FLAT | `own_checks_3`, `a1_eco` |
+| Lookup interval, 32 / 128-byte handles | 4 / 10 cycles | | 4.00 / 10.00 | top bench `workload` |
 | Slice hit latency | 7 cycles | 6 | | slice bench `latency` |
-| Cells after synthesis | 52,000 / 36,000 | 20,380 | 47,365 | `signoff_fhc_slice_2`, `signoff_fhc_top_3`; the top exceeds its ceiling |
-| Utilization (own script), placed / final | 54% / 52% | 52.8% / 57.3% | 40.9% / 47.3% | `own_checks_2`; the top misses (see below) |
-| Die, aspect | 1.6:1 / 2:1 | 107.1 x 170.1 um, 1.59:1 | 473.7 x 226.3 um, 2.09:1 | `own_checks_2` |
-| Channels between slices | 12 um | | 4 um | `own_checks_2` |
-| Scan chain length | 256 flops | 246 with top stages | 255 | `own_checks_2` |
-| SLVT share | 28% | 3.6% | 13.1% | `own_checks_2`, `scripts/vt_share.py` |
-| Spare cells | about 2%, 20 um | 1.85%, 15.5 um | 1.92%, 19.3 um | `own_checks_2` |
-| Static IR drop | 1.5% a level | 0.25% | 0.77% | `signoff_fhc_slice_2`, `signoff_fhc_top_3` |
-| Insertion delay | 350 / 595 ps | 261.6 ps | 415.6 ps block-wide | `own_checks_2` (flops and SRAMs, SS) |
-| Skew | 80 / 100 ps | 28.3 ps | 45.9 ps block-wide | `own_checks_2` (flops and SRAMs, SS) |
-| Router and DRC faults | 0 | 0 and 0 | 0 and 1,829 (M4.W.3, in the slice's vias; pending) | `signoff_fhc_slice_2`, `signoff_fhc_top_3` |
-| Reset: no control output unknown | none | none (RTL and netlist) | none (RTL and netlist) | `own_checks_2` |
-| Scan shift through every chain | all | 28 of 28 | 182 of 182 | `own_checks_2` |
-| Coverage, lines and branches | 90% | 100%, 100% | 98.8%, 98.6% | `signoff_fhc_slice_2`, `signoff_fhc_top_3` |
+| Die area | 18,700 / 104,800 um2 | 18,224 um2 | 104,759 um2 | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
+| Die, aspect | 1.6:1 / 2:1 | 107.1 x 170.1 um, 1.59:1 | 473.7 x 221.1 um, 2.14:1 | `own_checks_3` |
+| Utilization (own script), placed / final | 54% / 52% | 52.8% / 56.3% | 44.2% / 49.7% (pending) | `own_checks_3` |
+| Channels between slices | 12 um | | 4 um | `own_checks_3` |
+| Cells after synthesis | 52,000 / 36,000 | 20,380 | 47,331 (pending) | `signoff_fhc_top_4` |
+| Placed cells (fill, tap and decap apart) | about 122,000 for the block | 25,463 (taps 2,492) | 67,482 (taps 3,200); block 169,334 | `size-fhc_slice`, `size-fhc_top` |
+| Hold buffers: scan shift / SRAM / functional | | 813 / 140 / 429 | 2,435 / 179 / 2,236 | `size-fhc_slice`, `size-fhc_top` |
+| Scan chain length | 256 flops | 244 with top stages | 255 | `own_checks_3` |
+| SLVT share | 28% | 2.6% | 16.0% | `own_checks_3` |
+| Spare cells | about 2%, 20 um | 1.88%, 15.5 um | 2.02%, 17.1 um | `own_checks_3` |
+| A1 change from spares | under 30 gates each | 4 gates, 13 nets rerouted | 14 gates, 53 nets rerouted | `a1_eco` |
+| Static IR drop | 1.5% a level | 0.25% | 0.77% | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
+| Insertion delay | 350 / 595 ps | 263.4 ps | 430.2 ps block-wide | `own_checks_3` (flops and SRAMs, SS) |
+| Skew | 80 / 100 ps | 28.1 ps | 47.9 ps block-wide | `own_checks_3` |
+| Router and DRC faults | 0 | 0 and 0 | 0 and 0 | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
+| Equivalence, final netlist against RTL | proof | A0 and A1 equivalent; A0 differs from A1 | A0 and A1 equivalent (slices boxed); A0 differs in the A1 case (gate level) | `own_checks_3`, `a1_eco` |
+| Base layers of A1 against A0, below M1 | no difference | none | none | `base_layers` |
+| Reset: no control output unknown | none | none | none | `own_checks_3` |
+| Scan shift through every chain | all | 28 of 28 | 182 of 182 | `own_checks_3` |
+| Coverage, lines and branches | 90% | 100%, 100% | 98.8%, 98.6% | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
+| Mutants, all and control | 85% / 70% | 100% / 85% | 93.3% / 90% | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
 
 ## Open items
 
-- The top's utilization is 47.3% on the final layout (40.9% at placement)
-  against 52%. The strip's depth is set by the buses that cross it; outlines
-  that reach 51% overflow the router (record `runs/fhc_top_outline.rst`).
-  Listed in `signoff/pending`.
-- The top synthesizes to 47,365 cells against its ceiling of 36,000 (the four
-  hash lanes are about 20,000 of them). The sign-off size check allows 1.5 times
-  the ceiling for a synthesized netlist. Listed in `signoff/pending`.
-- The top's whole sign-off run ends `SIGNOFF FAIL fhc_top: 28 passed; failed:
-  drc`: 1,829 markers of rule M4.W.3, all on the slice's own via
-  `VIA45_1_2_58_58` (M4 four minimum widths tall). The slice's own run, whose
-  deck ran on a draw of windows, did not meet it, so the slice's PASS stands
-  with this fault in its layout. Listed in `signoff/pending`; the mend is in
-  the slice's power grid, then both levels run again.
-- The top bench catches exactly the 14 of 20 control mutants that the bar
-  asks; the survivors change nothing that the interface datasheet requires at
-  the ports.
-- Hold at FF is 4.5 ps in flat timing, against 5.8 ps in either level's own
-  sign-off run: the 6 ps that the slice keeps in hand for this is nearly spent.
-- The A1 respin (two metal-only changes from spares) is not started.
-
+- The top's utilization is 49.7% on the final layout against 52%. The die
+  meets its goal of 104,800 um2 (104,759 um2), which was set from the frozen
+  cell area; stitching the scan chains by clock leaf then took 7,300 hold
+  buffers out of the top. Listed in `signoff/pending`.
+- The top synthesizes to 47,331 cells against its ceiling of 36,000 (the four
+  hash lanes are about 20,000 of them), within the 1.5 times that the size
+  check allows. Listed in `signoff/pending`.
+- The block places 169,334 cells against its estimate of about 122,000;
+  hold repair adds 10,378 of them.
+- Three queues are deeper than their latency and rate need (slice result
+  queue, merge nodes, response queue: 7,320 flops), listed in the
+  specification's size section as area-recovery items and not changed.
+- Two of the top's twenty control mutants survive (a permission-cache field
+  register reloaded on empty stages, a PLRU row cleared at other sets); no
+  port shows either (`runs/mutants_top_2.rst`).
+- The equivalence checker gives no answer on the top's A0 netlist against the
+  A1 RTL within its budget (`make a1-equiv-a0-fhc_top` fails). The difference
+  is shown by the top bench's A1 case on the gate netlists instead.
+- Each hand-off set has one SPEF for all three corners, because the kit's
+  extraction rules hold a single model.
+RELEASE_OPEN
 ## Building and testing
 
 The project needs the sign-off command `signoff` and the tools listed in
@@ -80,14 +91,19 @@ step. `build/` is a link to a folder outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model tests, the slice through global placement, equivalence of that netlist, early constraint checks of both levels, both benches with coverage and mutants |
+| `make test` | the landing checks: model tests, the bad cases of the project's checks, the slice through global placement, equivalence of that netlist, early constraint checks of both levels, both benches with coverage and mutants |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through detailed placement, with pictures |
 | `make fhc_slice-final`, `make fhc_top-final` | a level from synthesis to its routed database and GDS (the slice also to its views) |
 | `make fhc_slice-handoff` | the slice's hand-off set: abstract LEF, Liberty at each corner, netlist, SPEF, constraints, GDS |
 | `make signoff-fhc_slice`, `make signoff-fhc_top` | the whole sign-off run of a level (the slice first) |
 | `make fhc_slice-checks`, `make fhc_top-checks` | the project's own checks: outline, spares, chains and SLVT share on the final layout, reset X-check, scan shift, clock tree (slice) and flat timing across the hierarchy (top, after both sign-off runs) |
-| `make results` | every result from the committed files, one step a make call |
+| `make a1-tree`, `make fhc_slice-a1`, `make fhc_top-a1` | the A1 tree (RTL and bench patches applied) and the metal-only A1 change of each level's final A0 database |
+| `make signoff-fhc_slice-a1`, `make signoff-fhc_top-a1` | the whole sign-off run of an A1 level |
+| `make a1-checks`, `make a1-own-checks`, `make base_layers-fhc_slice`, `make base_layers-fhc_top` | A1's equivalence and gate-level case, its own checks and flat timing, and the comparison of its base layers with A0 |
+| `make handoff` | the hand-off sets of A0 and A1 in `build/handoff/REVISION/LEVEL` |
+| `make signoff` | every level of A0 and A1 from a clean checkout to GDS, every whole sign-off run, the own checks and the hand-off sets |
+| `make results` | the A0 results alone, one step a make call |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 
 ## Documents
