@@ -17,7 +17,7 @@ the two changes of the requirements (gid 0 squashed under root squash, and
 `lookup_ready` falling at two free tracker entries). Whole sign-off runs:
 `SIGNOFF PASS fhc_slice` and `SIGNOFF PASS fhc_top` for A0
 (`runs/signoff_fhc_slice_3.rst`, `runs/signoff_fhc_top_4.rst`) and
-`SIGNOFF PASS fhc_slice-a1` (`runs/a1_eco.rst`). RELEASE_STATUS The project's own
+`SIGNOFF PASS fhc_slice-a1` (`runs/a1_eco.rst`). The A1 top's whole run is part of the release run of `make signoff` (`runs/release_1.rst`). The project's own
 checks pass on A0 (`runs/own_checks_3.rst`) and on A1 (`runs/a1_eco.rst`).
 Figures are from the layouts of commit `8edf3af` (A0) and `635cb61` (A1).
 
@@ -33,9 +33,9 @@ are given where they differ from A0's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +18.5 ps; A1 A1_TOP_SETUP | `signoff_fhc_slice_3`, `signoff_fhc_top_4`, A1 runs |
-| Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.2 ps; A1 A1_TOP_HOLD | as above |
-| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +13.4 ps, hold +7.2 ps; A1 A1_FLAT | `own_checks_3`, `a1_eco` |
+| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +18.5 ps; A1 +12.4 ps (flow) | `signoff_fhc_slice_3`, `signoff_fhc_top_4`, A1 runs |
+| Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.2 ps; A1 +7.5 ps (flow) | as above |
+| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +13.4 ps, hold +7.2 ps | `own_checks_3`, `a1_eco` |
 | Lookup interval, 32 / 128-byte handles | 4 / 10 cycles | | 4.00 / 10.00 | top bench `workload` |
 | Slice hit latency | 7 cycles | 6 | | slice bench `latency` |
 | Die area | 18,700 / 104,800 um2 | 18,224 um2 | 104,759 um2 | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
@@ -82,7 +82,6 @@ are given where they differ from A0's.
   is shown by the top bench's A1 case on the gate netlists instead.
 - Each hand-off set has one SPEF for all three corners, because the kit's
   extraction rules hold a single model.
-RELEASE_OPEN
 ## Building and testing
 
 The project needs the sign-off command `signoff` and the tools listed in
