@@ -14,12 +14,15 @@ ring.
 **Status.** Both levels of both revisions are routed to GDS. A0 is the closed
 layout of the frozen RTL. A1 is its metal-only respin from spare gates, with
 the two changes of the requirements (gid 0 squashed under root squash, and
-`lookup_ready` falling at two free tracker entries). Whole sign-off runs:
-`SIGNOFF PASS fhc_slice` and `SIGNOFF PASS fhc_top` for A0
-(`runs/signoff_fhc_slice_3.rst`, `runs/signoff_fhc_top_4.rst`) and
-`SIGNOFF PASS fhc_slice-a1` (`runs/a1_eco.rst`). The A1 top's whole run is part of the release run of `make signoff` (`runs/release_1.rst`). The project's own
-checks pass on A0 (`runs/own_checks_3.rst`) and on A1 (`runs/a1_eco.rst`).
-Figures are from the layouts of commit `8edf3af` (A0) and `635cb61` (A1).
+`lookup_ready` falling at two free tracker entries). Release 1.0 is commit
+`760de54`, on which `make signoff` ran from a clean checkout in 81 minutes
+(`runs/release_1.rst`). Its whole sign-off runs end `SIGNOFF PASS fhc_slice`,
+`SIGNOFF PASS fhc_top` and `SIGNOFF PASS fhc_slice-a1`. The A1 top passes 29
+checks, frozen included, and fails one goal of its own configuration (hot-handle
+recovery 95 cycles against A0's 55), which is listed in `signoff/pending`, so
+A1's top is not signed off. The project's own checks pass on both revisions.
+A0's figures come from commit `8edf3af` and A1's from `635cb61`; the clean
+run reproduced the A0 layouts byte for byte.
 
 **RTL freeze.** The RTL is frozen at commit `d57be04` (the last change to
 `rtl/`). A1's RTL is that RTL with the patch `eco/a1_rtl.patch`, which make
@@ -33,10 +36,11 @@ are given where they differ from A0's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +18.5 ps; A1 +12.4 ps (flow) | `signoff_fhc_slice_3`, `signoff_fhc_top_4`, A1 runs |
-| Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.2 ps; A1 +7.5 ps (flow) | as above |
-| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +13.4 ps, hold +7.2 ps | `own_checks_3`, `a1_eco` |
-| Lookup interval, 32 / 128-byte handles | 4 / 10 cycles | | 4.00 / 10.00 | top bench `workload` |
+| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +18.5 ps; A1 +15.9 ps | `signoff_fhc_slice_3`, `signoff_fhc_top_4`, `release_1` |
+| Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.2 ps; A1 +7.2 ps | as above |
+| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +13.4 ps, hold +7.2 ps; A1 +13.8 ps, +7.2 ps | `own_checks_3`, `a1_eco` |
+| Lookup interval, 32 / 128-byte handles | 4 / 10 cycles | | 4.00 / 10.00 (A1 the same) | top bench `workload` |
+| Hot-handle recovery after its fill | A1 goal 55 cycles | | 55; A1 95 (pending) | top bench `hot_handle`, `release_1` |
 | Slice hit latency | 7 cycles | 6 | | slice bench `latency` |
 | Die area | 18,700 / 104,800 um2 | 18,224 um2 | 104,759 um2 | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
 | Die, aspect | 1.6:1 / 2:1 | 107.1 x 170.1 um, 1.59:1 | 473.7 x 221.1 um, 2.14:1 | `own_checks_3` |
@@ -82,6 +86,10 @@ are given where they differ from A0's.
   is shown by the top bench's A1 case on the gate netlists instead.
 - Each hand-off set has one SPEF for all three corners, because the kit's
   extraction rules hold a single model.
+- The A1 top's whole run fails its own goal on hot-handle recovery (95 cycles
+  against A0's 55): with two tracker entries kept free, fewer hot lookups
+  park and the rest restart from the lanes after the fill. Listed in
+  `signoff/pending`; the goal is left as written.
 ## Building and testing
 
 The project needs the sign-off command `signoff` and the tools listed in
