@@ -565,14 +565,16 @@ and 1.5% at the top, with the SRAMs taken at 3 mW (256x64) and 5 mW (256x128).
 
 Scan flops replace plain flops after the floorplan, and chains are stitched by
 location after global placement, at most 256 flops and one clock domain a chain.
-All scan pins of the top stand on its east edge, up to 440 um from a chain's
-region, so each top chain starts and ends on the flop nearest its two ports and
-the long hops run between flops, with a whole cycle. The ring domain's chains
-take ``scan_in[68]`` and ``[69]`` and are timed on ``ring_clk``.
-The chain counts follow from the flop counts: 28 chains a slice, 68 in the top's
-core domain and 2 in the ring domain, 182 ``scan_in`` and ``scan_out`` pins in
-all. Each slice chain passes a plain flop in the top at both ends, beside the
-east scan pins. The four flops of the reset synchronisers stay off the chains.
+After the clock tree each chain is stitched again with the same flops and ends,
+leaf net by leaf net (section 5.6). The top's own scan pins stand on its east
+edge, up to 440 um from a chain's region, so each top chain starts and ends on
+the flop nearest its two ports and the long hops run between flops, with a
+whole cycle. The ring domain's chains take ``scan_in[68]`` and ``[69]`` and are
+timed on ``ring_clk``. The chain counts follow from the flop counts: 28 chains
+a slice, 68 in the top's core domain and 2 in the ring domain, 182 ``scan_in``
+and ``scan_out`` pins in all. Each slice chain passes a plain flop in the top
+at both ends, beside its ports on the north edge above the slice (section 6.2).
+The four flops of the reset synchronisers stay off the chains.
 
 Spare clusters of about 2% of cell area (NAND and NOR of two to four inputs, AOI
 and AO, XOR, AO22 with an inverter in place of a mux, inverters and scan flops)
@@ -625,6 +627,23 @@ Target                      Action
 ``a1-a0-bench-fhc_top``     the same for the top
 ``a1-patch-check``          both patches against a fresh copy of the working files
 =========================== ==========================================================
+
+8.2 A1 layout change
+--------------------
+
+The A1 layouts are made by one scripted stage a level (``flow/7_1_eco.tcl``,
+make targets ``fhc_slice-a1`` and ``fhc_top-a1``) from the level's final A0
+database. The patch gates of each change are written as connections on named
+registers in ``flow/fhc_slice_eco.tcl`` and ``flow/fhc_top_eco.tcl``. The
+stage finds the load pins that the patch takes over by comparing the A0
+netlist with a synthesis of the A1 RTL, places each patch gate on the free
+spare of its kind nearest to what it connects, and reroutes only the touched
+nets. No cell is added, moved or resized, and fill stays. The slice's change
+takes 4 gates and the top's 14. The A1 top reads the A1 slice's views and
+merges its GDS. The A1 configurations freeze ports, pins, outline, placement,
+base layers and clock tree against A0, and ``scripts/base_layers.py`` compares
+every layer below M1 of the two GDS files (``runs/a1_eco.rst``,
+``runs/base_layers.rst``).
 
 9 Verification
 ==============

@@ -37,3 +37,7 @@ signoff_fhc_top_4,fhc_top,signoff,18.5,0.0,7.2,0,0,11800,47331,49.7,whole run: S
 own_checks_3,fhc_top,checks,13.4,0.0,7.2,,,,,49.7,flat timing over both sign-off runs at 3 corners and 2 modes; block-wide insertion 430.2 ps and skew 47.9 ps; reset and scan checks pass
 own_checks_3,fhc_slice,checks,,,,,,,,56.3,clock insertion 263.4 ps and skew 28.1 ps; reset and scan checks pass; spares 15.5 um
 signoff_fhc_slice-a1_1,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,A1 whole run: SIGNOFF PASS (29) with frozen; 4 spare gates; 13 nets rerouted; recorded
+release_1,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20380,56.3,make signoff from a clean checkout of 760de54 in 81 minutes: SIGNOFF PASS (28); layouts byte for byte as the working folder's
+release_1,fhc_top,signoff,18.5,0.0,7.2,0,0,11800,47331,49.7,make signoff: SIGNOFF PASS (29)
+release_1,fhc_slice-a1,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,make signoff: SIGNOFF PASS (29) with frozen
+release_1,fhc_top-a1,signoff,15.9,0.0,7.2,0,0,11800,47362,49.7,make signoff: SIGNOFF FAIL on its own goal alone (hot-handle recovery 95 against 55); pending; 14 spare gates; A1 flat timing +13.8 ps
