@@ -59,7 +59,13 @@ reads SIGNOFF OPEN.
 ==============
 
 ``signoff run --release`` was run on the working folder's identical layouts
-after the release run, one level at a time: RELEASE_TABLE
+after the release run, one level at a time. ``fhc_slice`` ended ``SIGNOFF PASS
+fhc_slice: 29 passed`` (its log was lost when a second start of the same run,
+stopped at once, emptied the folder) and ``fhc_top`` ended ``SIGNOFF PASS
+fhc_top: 30 passed`` in 29 minutes, the record check comparing every figure
+with ``runs/signoff.csv``. The release runs of ``fhc_slice-a1`` and
+``fhc_top-a1`` were not made for lack of session time. The A1 top's would fail
+on its pending goal, since a release allows nothing open.
 
 4 Not checked
 =============

@@ -21,6 +21,7 @@ the two changes of the requirements (gid 0 squashed under root squash, and
 checks, frozen included, and fails one goal of its own configuration (hot-handle
 recovery 95 cycles against A0's 55), which is listed in `signoff/pending`, so
 A1's top is not signed off. The project's own checks pass on both revisions.
+`signoff run --release` passes on both A0 levels; it was not run on A1.
 A0's figures come from commit `8edf3af` and A1's from `635cb61`; the clean
 run reproduced the A0 layouts byte for byte.
 
