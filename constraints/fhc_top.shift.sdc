@@ -88,11 +88,13 @@ set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_rvalid ring_rdata*}
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_rvalid ring_rdata*}]
 
 # ----------------------------------------------------------------------------
-# East edge: scan
+# Scan: the top's chains east, the slices' chains north
 # ----------------------------------------------------------------------------
-# The ring domain's two chains take the ports after the core domain's 68
-# (the package's CORE_SCAN_CHAINS and RING_SCAN_CHAINS) and are timed on
-# ring_clk; every other chain, and the enables, on clk.
+# Ports 0 to 69 of the top's own chains, scan_en and test_mode are on the
+# east edge. Ports 70 to 181 carry the slices' chains and are on the north
+# edge above each slice. The ring domain's two chains take the ports after
+# the core domain's 68 (the package's CORE_SCAN_CHAINS and RING_SCAN_CHAINS)
+# and are timed on ring_clk; every other chain, and the enables, on clk.
 set core_scan_in  {}
 set core_scan_out {}
 set ring_scan_in  {}
