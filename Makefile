@@ -134,11 +134,20 @@ SIGNOFF_FLAGS ?= -j 8
 # The layouts repeat exactly at this thread count.
 SIGNOFF_THREADS ?= 8
 
+# The console output of each whole run is kept beside its folder, whose
+# last line is the verdict that the summary of make signoff lists, and so
+# is the table of its worst setup paths at SS and hold paths at FF.
+# $(call run_signoff,CONFIGURATION,NAME)
+run_signoff = @mkdir -p $(BUILD)/signoff; set -o pipefail; status=0; \
+	signoff run $(1) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(2).log || status=$$?; \
+	$(PYTHON) scripts/worst_paths.py $(BUILD)/signoff/$(2) > $(BUILD)/signoff/$(2).worst_paths.rst || status=1; \
+	cat $(BUILD)/signoff/$(2).worst_paths.rst; exit $$status
+
 signoff-fhc_slice: fhc_slice-final
-	signoff run signoff/fhc_slice.toml $(SIGNOFF_FLAGS)
+	$(call run_signoff,signoff/fhc_slice.toml,fhc_slice)
 
 signoff-fhc_top: fhc_top-final
-	signoff run signoff/fhc_top.toml $(SIGNOFF_FLAGS)
+	$(call run_signoff,signoff/fhc_top.toml,fhc_top)
 
 # Every result from the committed files: both levels of A0 to GDS, the A1
 # change of each, the whole sign-off run of every level of both revisions,
@@ -150,15 +159,28 @@ SIGNOFF_STEPS := fhc_slice-final fhc_top-final a1-tree fhc_slice-a1 fhc_top-a1 \
                  fhc_slice-checks fhc_top-checks equiv-final-fhc_slice equiv-final-fhc_top \
                  a1-own-checks a1-checks base_layers-fhc_slice base_layers-fhc_top handoff
 
+SIGNOFF_LEVELS := fhc_slice fhc_top fhc_slice-a1 fhc_top-a1
+
+# A level is signed off only when its run ends SIGNOFF PASS. SIGNOFF OPEN
+# exits 0, so the summary reads the verdict line of each level and not only
+# the steps' exit codes.
 signoff:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/signoff/$(level).log)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step $$(date -u +%H:%M:%S)"; \
 	    $(MAKE) --no-print-directory $$step THREADS=$(SIGNOFF_THREADS) || failed="$$failed $$step"; \
 	done; \
 	echo "== done $$(date -u +%H:%M:%S)"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	open=""; for level in $(SIGNOFF_LEVELS); do \
+	    verdict=$$(grep -h '^SIGNOFF ' $(BUILD)/signoff/$$level.log 2>/dev/null | tail -1); \
+	    echo "make signoff: $$level: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "SIGNOFF PASS "*) ;; *) open="$$open $$level" ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: steps failed:$$failed"; fi; \
+	if [ -n "$$open" ]; then echo "make signoff: not signed off:$$open"; fi; \
+	if [ -n "$$failed$$open" ]; then exit 1; fi; \
+	echo "make signoff: every step passed and every level is signed off"
 
 results:
 	$(MAKE) fhc_slice-final

@@ -94,7 +94,7 @@ a1-signoff-$(1): $(A1_DIR)/$(1)/7_1_eco.gds $(A1_DESIGNS)/$(1).root.json
 	signoff run signoff/$(1)-a1.toml --only frozen,equiv,rtl,slack -j $(THREADS) --out $(BUILD)/signoff/a1.$(1).eco
 
 signoff-$(1)-a1: $(A1_DIR)/$(1)/7_1_eco.gds $(A1_DESIGNS)/$(1).root.json
-	signoff run signoff/$(1)-a1.toml $(SIGNOFF_FLAGS)
+	$$(call run_signoff,signoff/$(1)-a1.toml,$(1)-a1)
 endef
 
 A1_GDS_BLOCKS_fhc_slice     :=
