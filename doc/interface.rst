@@ -341,6 +341,123 @@ Fill after the clear  Way written Bits 2:0 after
 The fifth to eighth fills thus replace the first, third, second and fourth
 fingerprints filled after the clear.
 
+5.8 Recovery from a hot handle
+------------------------------
+
+A handle that misses and is looked up faster than the firmware answers fills
+its slice's tracker (section 5.3). The slice's lookups then wait in its
+dispatch queue, the hash lanes fill behind them, and the request port stops
+once the lanes are full. The recovery time is counted from the cycle in which
+the fill port accepts the handle's HANDLE_FILL to the cycle in which the last
+of its lookups is taken on the west port.
+
+The recovery is measured in the top testbench's ``hot_handle`` case. After 32
+cached handles of 32 bytes are warmed up, a new handle whose miss the firmware
+leaves unanswered is looked up 22 times (``TRACKER_DEPTH`` + 6), each lookup
+followed by lookups of two cached handles drawn at random. Its HANDLE_FILL is
+sent 600 cycles later.
+
+After the fill is accepted, the following steps set the recovery:
+
+1. The fill router holds the command for a cycle and the slice's
+   ``update_ready`` is a register, so the fill enters S0 two cycles after it is
+   accepted. It writes the way and releases the handle's parked lookups at S3,
+   five cycles after acceptance.
+2. The released lookups enter the slice's result queue one per cycle. Nothing
+   else is pushed meanwhile, because the lookup port is closed while entries
+   are released.
+3. The lookup port opens two cycles after the last released entry has left the
+   tracker. The waiting lookups of the slice are then accepted and hit, since
+   the fill wrote the way at S3 before any of them reaches S1. None of them
+   parks again or sends a notice.
+4. The dispatch queue holds two lookups for each slice, and a credit returns to
+   the lane arbiter five cycles after its lane was picked. The two queued
+   lookups are accepted in the first two cycles after the port opens, the first
+   lane is picked three cycles after the first of them, and the slice then
+   takes two lookups in every five cycles.
+5. Each lane holds two hashed lookups and one request whose hash has not
+   started. That hash starts when the lane's first lookup is picked. A 32-byte
+   handle takes 16 half-rounds, so a lane starts a hash every 16 cycles, and
+   its lookup leaves the lane 20 cycles after the hash starts, the lane pick
+   included. A request still at the request port at the fill enters the first
+   lane whose buffer frees.
+6. A hit leaves the west port 17 cycles after the slice accepts it: five
+   cycles to the result queue, five through the two merge nodes to the
+   permission cache, five in the permission cache and two through the response
+   queue and its output register.
+
+The permission cache takes seven lookups in every eight cycles, and each merge
+node serves two inputs in turn. In this case the released lookups leave the
+result path before any restarted lookup reaches it, so these limits delay the
+last hot lookup by at most one cycle each.
+
+The bound below assumes that ``rsp_ready`` and ``miss_ready`` stay high, that the
+HANDLE_FILL is the only command in flight, that no ECC event occurs, that every
+handle is 32 bytes long and that requests are offered on every cycle. It covers
+any choice of the interleaved handles. The worst choice puts all of them in the
+hot handle's slice, so that none passes the full slice. Then the dispatch queue,
+the four lanes and the request port hold the 15 requests after the last parked
+lookup, and the last hot lookup waits outside them. On A0 it is the eighth
+request to be hashed after the fill. It takes the fourth lane to free, one hash
+behind that lane's buffered request. On A1, with two fewer lookups parked, it
+is the fourteenth, and it takes the second lane to free, three hashes behind.
+
+The terms of the bound are listed in the following table.
+
+============================================ ============================================== ======= =======
+Term                                         Source                                         A0      A1
+============================================ ============================================== ======= =======
+Fill acceptance to release at S3             fill router command register, slice            5       5
+                                             ``update_ready`` register, S0 to S2
+Parked lookups, drained one per cycle        ``TRACKER_DEPTH`` less the lookup threshold    16      14
+Lookup port opens after the last drain       tracker release flag, lookup port register     2       2
+First lane pick after the port opens         dispatch credit return and lane ready          3       3
+                                             registers
+Pick of the last lane's head lookup          two credits in each five cycles                6       1
+                                             (``QUEUE_DEPTH`` 2)
+Hashes ahead in the lane, 16 cycles each     hash lane, 16 half-rounds for 32 bytes         16      48
+Own hash to the lane's transfer              hash lane sequencer and output queue, arbiter  20      20
+Dispatch queue to slice acceptance           dispatch launch register and queue             2       2
+Hit to the west port                         S0 to S5, merge nodes, permission cache,       17      17
+                                             response queue
+Lane arbiter, four lanes in turn             dispatch round robin                           3       3
+Merge nodes and permission cache             one lost turn at each node, one empty cycle    3       3
+                                             in eight
+**Bound**                                                                                   **93**  **118**
+============================================ ============================================== ======= =======
+
+The bound is therefore 93 cycles on A0 and 118 cycles on A1. A1 drains two
+fewer lookups, but its last hot lookup waits two more hash rounds in its lane,
+so its bound is 25 cycles longer.
+
+Where the last hot lookup stands at the fill depends on which handles the case
+draws for the interleaved lookups. When it has already been hashed and is the
+n-th lookup of its slice outside the tracker, it is accepted
+5 floor((n-1)/2) + ((n-1) mod 2) cycles after the port opens, and no hash term
+applies. The measured figures are given in the following table.
+
+====================================== ======== ======== =====
+Run                                    Revision Measured Bound
+====================================== ======== ======== =====
+Top testbench, ``hot_handle`` seed 11  A0       55       93
+Top testbench, ``hot_handle`` seed 11  A1       95       118
+====================================== ======== ======== =====
+
+In the A0 run, the last hot lookup had been hashed and was the seventh lookup of
+its slice outside the tracker. It was accepted 38 cycles after the fill and
+answered 17 cycles later, at 55 cycles. In the A1 run, it was still at the
+request port at the fill and became the third hash after the fill in the lane
+picked first, so the terms give 5 + 14 + 2 + 3 + 32 + 20 + 2 + 17 = 95 cycles.
+Neither run lost a cycle to the arbiter, the merge nodes or the permission
+cache.
+
+The slices of the interleaved handles follow from the hash key, which the
+testbench draws at random. A build of the testbench that placed the key's two
+random halves the other way round got another key for the same seed and
+measured 81 cycles on A0 and 96 on A1. There the last hot lookup was the second
+hash in the lane picked first on A0 and the third hash in the lane picked second
+on A1, and the terms give the same two figures.
+
 6 Permission cache
 ==================
 

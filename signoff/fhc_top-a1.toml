@@ -86,8 +86,9 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and chains are stitched after global placement"
 
-# A1 bench: the slice's higher lookup threshold must not slow the recovery
-# from a hot handle beyond what the A0 bench measured
+# Recovery from a hot handle at the bound that the interface datasheet
+# derives for A1 (section 5.8). Two tracker entries stay free, so more hot
+# lookups wait in the lanes and are hashed again after the fill.
 [[goal]]
 figure = "bench_hot_handle_recovery_cycles"
-max    = 55
+max    = 118

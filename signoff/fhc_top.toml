@@ -14,6 +14,12 @@ synth = "build/fhc_top/1_synth.v"
 def   = "build/fhc_top/6_final.def"
 gds   = "build/fhc_top/6_final.gds"
 
+# Recovery from a hot handle at the bound that the interface datasheet
+# derives for A0 (section 5.8)
+[[goal]]
+figure = "bench_hot_handle_recovery_cycles"
+max    = 93
+
 # Modes
 [[mode]]
 name = "func"
