@@ -10,6 +10,11 @@ EQUIV   := eqcheck
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# Settings of the layout tool's own, read by a level's floorplan stage and
+# kept in its database
+LAYOUT_HOOK_fhc_slice :=
+LAYOUT_HOOK_fhc_top   := tools/fhc_top_layout.tcl
+
 # $(call run_synth,LEVEL,FILELIST,SDC,OUTDIR,BLOCKS,LOG)
 run_synth = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(6) 2>&1
 
