@@ -137,9 +137,12 @@ source $flow_dir/supplies.tcl
 # flops and its two ends, and its inner flops are stitched again leaf by leaf,
 # nearest first, which leaves one hop between leaves where there were many.
 proc is_repeater {inst} {
-    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
+# A hop can pass a functional inverter and the repair's inverter pairs
+# behind it (clock inverters among them), so the search goes up to 16
+# repeaters deep.
 proc scan_next {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -151,7 +154,7 @@ proc scan_next {net {depth 0}} {
             return [list port $bterm]
         }
     }
-    if {$depth >= 6} { return "" }
+    if {$depth >= 16} { return "" }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [is_repeater $inst]} {

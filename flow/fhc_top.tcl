@@ -16,13 +16,13 @@ set block_scene_libs     [list slow $slice_views/fhc_slice_slow.lib fast $slice_
 # ----------------------------------------------------------------------------
 # Four slices in a row along the south and the strip of top logic above. The
 # permission SRAMs stand in a column west of slice 0, which keeps the strip
-# free of macros for the buses along it. Core of 8733 sites by 811 rows
-# (471.582 x 218.97 um): a 31 um column, four slices 4 um apart and a strip
-# 46.9 um deep above the slices' halo, which holds the die at the outline's
-# goal of 104,800 um2. The slice chains leave on the north edge, so that no
+# free of macros for the buses along it. Core of 8733 sites by 798 rows
+# (471.582 x 215.46 um): a 31 um column, four slices 4 um apart and a strip
+# 43.4 um deep above the slices' halo, which sets the utilization of the
+# final layout at 52%. The slice chains leave on the north edge, so that no
 # scan net runs along the strip.
 set core_sites           8733
-set core_rows            811
+set core_rows            798
 set core_margin          1.08
 
 set block_master         fhc_slice
@@ -64,6 +64,14 @@ set macro_orients {
     {fhc_slice           R0}
     {fakeram_256x64      MY}
 }
+# The fill router drives the update ports of all four slices, whose pins lie
+# about 111 um apart from x = 55 um. The fill ports are held over the middle
+# of that span, which draws the router there, so that the bus reaches both
+# end slices in half its length.
+set north_port_stretches {
+    {fill_*              132.0 312.0}
+}
+
 set pin_channel_min      10.0
 set channel_max          12.0
 

@@ -4,6 +4,13 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+
+# Settings of the layout tool for this level, kept in its database so that
+# every later stage takes them
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+}
+
 set core_llx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set core_lly [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set core_ury [ord::dbu_to_microns [[$block getCoreArea] yMax]]
@@ -100,11 +107,21 @@ foreach name $slices {
 # West and east ports keep to the strip, because the slices leave no
 # horizontal layer free below it.
 set strip_bottom [expr {$core_lly + $slice_height + $sram_halo}]
+
+set stretched {}
+foreach entry $north_port_stretches {
+    lassign $entry pattern west east
+    set_io_pin_constraint -pin_names [get_ports $pattern] -region top:$west-$east
+    set stretched [concat $stretched [lmap port [get_ports $pattern] {get_name $port}]]
+}
+set north_ports [lmap port [get_ports $north_ports] {
+    expr {[get_name $port] in $stretched ? [continue] : $port}
+}]
 set east_only [lmap port [get_ports $east_ports] {
     expr {[get_name $port] in $slice_scan_ports ? [continue] : $port}
 }]
 set_io_pin_constraint -pin_names [get_ports $west_ports]  -region left:$strip_bottom-$die_ury
-set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:*
+set_io_pin_constraint -pin_names $north_ports              -region top:*
 set_io_pin_constraint -pin_names $east_only               -region right:$strip_bottom-$die_ury
 
 place_pins \

@@ -32,7 +32,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
 	LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) THREADS=$(THREADS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOK=$$(LAYOUT_HOOK_$(1)) \
 	$$(call run_pnr,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log) || \
 	    { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
@@ -40,7 +40,7 @@ endef
 # Inputs that every stage of a level reads besides its own database
 LEVEL_INPUTS_fhc_slice = flow/fhc_slice.tcl flow/fhc_slice_floorplan.tcl $(SDC_fhc_slice) \
                          rtl/common/fhc_pkg.sv
-LEVEL_INPUTS_fhc_top   = flow/fhc_top.tcl flow/fhc_top_floorplan.tcl $(SDC_fhc_top) \
+LEVEL_INPUTS_fhc_top   = flow/fhc_top.tcl flow/fhc_top_floorplan.tcl $(SDC_fhc_top) $(LAYOUT_HOOK_fhc_top) \
                          rtl/common/fhc_pkg.sv \
                          $(BUILD)/fhc_slice/views_final/fhc_slice.lef $(BUILD)/fhc_slice/views_final/fhc_slice_slow.lib \
                          $(BUILD)/fhc_slice/views_final/fhc_slice_fast.lib
