@@ -18,7 +18,7 @@ PORT_BIT = re.compile(r"^(scan_(?:in|out))\[(\d+)\]$")
 FLOP = re.compile(r"^SDF")
 STAGE_FLOP = re.compile(r"^DFF")
 PASS_CELL = re.compile(r"^(BUF|HB)")
-INVERTING = re.compile(r"^INV")
+INVERTING = re.compile(r"^(INV|CKINV)")
 
 
 def net_name(text):
