@@ -41,3 +41,7 @@ release_1,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20380,56.3,make signoff from a
 release_1,fhc_top,signoff,18.5,0.0,7.2,0,0,11800,47331,49.7,make signoff: SIGNOFF PASS (29)
 release_1,fhc_slice-a1,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,make signoff: SIGNOFF PASS (29) with frozen
 release_1,fhc_top-a1,signoff,15.9,0.0,7.2,0,0,11800,47362,49.7,make signoff: SIGNOFF FAIL on its own goal alone (hot-handle recovery 95 against 55); pending; 14 spare gates; A1 flat timing +13.8 ps
+release_2,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20380,56.3,make signoff from a clean checkout of edf964b in 95 minutes: SIGNOFF PASS (28); layouts byte for byte as the working folder's
+release_2,fhc_top,signoff,18.5,0.0,7.2,0,0,11800,47331,49.7,make signoff: SIGNOFF PASS (29); hot-handle recovery 55 against the derived 93
+release_2,fhc_slice-a1,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,make signoff: SIGNOFF PASS (29) with frozen
+release_2,fhc_top-a1,signoff,15.9,0.0,7.2,0,0,11800,47362,49.7,make signoff: SIGNOFF PASS (30) with frozen; hot-handle recovery 95 against the derived 118

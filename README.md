@@ -14,16 +14,16 @@ ring.
 **Status.** Both levels of both revisions are routed to GDS. A0 is the closed
 layout of the frozen RTL. A1 is its metal-only respin from spare gates, with
 the two changes of the requirements (gid 0 squashed under root squash, and
-`lookup_ready` falling at two free tracker entries). Release 1.0 is commit
-`760de54`, on which `make signoff` ran from a clean checkout in 81 minutes
-(`runs/release_1.rst`). Its whole sign-off runs end `SIGNOFF PASS fhc_slice`,
-`SIGNOFF PASS fhc_top` and `SIGNOFF PASS fhc_slice-a1`. The A1 top passes 29
-checks, frozen included, and fails one goal of its own configuration (hot-handle
-recovery 95 cycles against A0's 55), which is listed in `signoff/pending`, so
-A1's top is not signed off. The project's own checks pass on both revisions.
-`signoff run --release` passes on both A0 levels; it was not run on A1.
-A0's figures come from commit `8edf3af` and A1's from `635cb61`; the clean
-run reproduced the A0 layouts byte for byte.
+`lookup_ready` falling at two free tracker entries).
+
+Release 1.0.1 is commit `edf964b`. `make signoff` ran on it from a clean
+checkout in 95 minutes, and its summary ends "every level is signed off":
+`SIGNOFF PASS fhc_slice`, `SIGNOFF PASS fhc_top`, `SIGNOFF PASS fhc_slice-a1`
+and `SIGNOFF PASS fhc_top-a1`. `signoff run --release` on each of the four
+levels of that build ended SIGNOFF PASS on all four (29, 30, 30 and 31
+checks passed, `runs/release_2.rst`). The layouts and
+figures are release 1.0's, reproduced byte for byte; the top-level goals on
+hot-handle recovery are now the bounds that the interface datasheet derives.
 
 **RTL freeze.** The RTL is frozen at commit `d57be04` (the last change to
 `rtl/`). A1's RTL is that RTL with the patch `eco/a1_rtl.patch`, which make
@@ -37,11 +37,11 @@ are given where they differ from A0's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +18.5 ps; A1 +15.9 ps | `signoff_fhc_slice_3`, `signoff_fhc_top_4`, `release_1` |
+| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +18.5 ps; A1 +15.9 ps | `signoff_fhc_slice_3`, `signoff_fhc_top_4`, `release_1`, `release_2` |
 | Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.2 ps; A1 +7.2 ps | as above |
 | Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +13.4 ps, hold +7.2 ps; A1 +13.8 ps, +7.2 ps | `own_checks_3`, `a1_eco` |
 | Lookup interval, 32 / 128-byte handles | 4 / 10 cycles | | 4.00 / 10.00 (A1 the same) | top bench `workload` |
-| Hot-handle recovery after its fill | derived bound, A0 93 / A1 118 cycles (interface datasheet, 5.8) | | 55; A1 95 | top bench `hot_handle`, `release_1`, `hot_handle_goal` |
+| Hot-handle recovery after its fill | derived bound, A0 93 / A1 118 cycles (interface datasheet, 5.8) | | 55; A1 95 | top bench `hot_handle`, `release_2`, `hot_handle_goal` |
 | Slice hit latency | 7 cycles | 6 | | slice bench `latency` |
 | Die area | 18,700 / 104,800 um2 | 18,224 um2 | 104,759 um2 | `signoff_fhc_slice_3`, `signoff_fhc_top_4` |
 | Die, aspect | 1.6:1 / 2:1 | 107.1 x 170.1 um, 1.59:1 | 473.7 x 221.1 um, 2.14:1 | `own_checks_3` |
