@@ -13,7 +13,7 @@ Nules-FHC integration
 
 Nules-FHC is delivered as the hardened top ``fhc_top`` with four placements of
 the hardened slice ``fhc_slice`` inside it. The top's die is 473.742 x
-221.13 um and it routes on M1 to M7. Its supplies are joined on M7. Its ports, registers and
+217.62 um and it routes on M1 to M7. Its supplies are joined on M7. Its ports, registers and
 behaviour are given in the interface datasheet (``interface.rst``) and its
 structure in the design specification (``specification.rst``).
 
@@ -95,7 +95,8 @@ The pins of the top's own chains, ``scan_en`` and ``test_mode`` are on the east
 edge. The pins of each slice's chains (``scan_in`` and ``scan_out`` 70 to 181)
 are on the north edge, over the 12 um at the east end of that slice. The other
 edges are as the interface datasheet gives them: requests and responses on the
-west, fill, miss, ring, clock and reset on the north.
+west, fill, miss, ring, clock and reset on the north. The fill pins lie over
+the middle of the north edge, from x = 132 to 312 um.
 
 6 Hand-off sets
 ===============

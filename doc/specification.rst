@@ -239,28 +239,34 @@ table.
 Level           Instances Synthesized  Placed   Taps    Placed, all
 =============== ========= ============ ======== ======= ============
 ``fhc_slice``   4         20,380       25,463   2,492   101,852
-``fhc_top``     1         47,331       67,482   3,200   67,482
-Block                     128,851               13,168  169,334
+``fhc_top``     1         47,331       66,445   3,057   66,445
+Block                     128,851               13,025  168,297
 =============== ========= ============ ======== ======= ============
 
-The block places 169,334 cells, 139% of the estimate of 122,000. Synthesis
-alone is 6% above it, and layout adds 40,483 cells, of which hold repair adds
-10,378 and setup, slew and load repair 21,805. The origin of each level's
+The block places 168,297 cells, 138% of the estimate of 122,000. Synthesis
+alone is 6% above it, and layout adds 39,446 cells, of which hold repair adds
+11,365 and setup, slew and load repair 20,443. The top's repair cells are
+classed by the nets and units that they sit on in
+``runs/fhc_top_outline_3.rst`` (``scripts/repair_cells.py``). The origin of each level's
 placed cells is given in the following table. Repair names its cells by kind,
 and the cells kept from synthesis keep their names.
 
-=============================== ========= =========
-Origin                          Slice     Top
-=============================== ========= =========
-Synthesis                       19,960    46,872
-Hold repair                     1,382     4,850
-Setup, slew and load repair     2,336     12,461
-Port buffers                    716       878
-Clock tree                      488       857
-Spares                          567       1,550
-Tie cells                       14        14
-Total                           25,463    67,482
-=============================== ========= =========
+=============================== ========= ============ =========
+Origin                          Slice     Top, 1.0     Top
+=============================== ========= ============ =========
+Synthesis                       19,960    46,872       45,565
+Hold repair                     1,382     4,850        5,837
+Setup, slew and load repair     2,336     12,461       11,099
+Port buffers                    716       878          1,082
+Clock tree                      488       857          1,276
+Spares                          567       1,550        1,572
+Tie cells                       14        14           14
+Total                           25,463    67,482       66,445
+=============================== ========= ============ =========
+
+The column "Top, 1.0" is release 1.0's layout, whose die was 221.1 um high.
+The present top has no crosstalk cures over the slices and a die 3.5 um lower
+at 52% utilization, which section 6.3 derives.
 
 5.5 Registers and queues
 ------------------------
@@ -348,17 +354,17 @@ output port. A buffer that feeds several classes counts in the first of that
 order. The buffers of the final layouts are listed in the following table,
 with those of the layouts before the chains were stitched by clock leaf.
 
-=================== ============= ============= ============= =============
-Class               Slice, before Slice         Top, before   Top
-=================== ============= ============= ============= =============
-Scan shift          2,386         813           10,238        2,435
-SRAM                67            140           192           179
-Slice pin                                       0             0
-Functional          410           429           1,708         2,236
-Total               2,863         1,382         12,138        4,850
-Area (um2)          218.1         116.8         1,002.0       406.5
-Buffers per flop    0.42          0.20          0.68          0.27
-=================== ============= ============= ============= =============
+=================== ============= ============= ============= ============= =============
+Class               Slice, before Slice         Top, before   Top, 1.0      Top
+=================== ============= ============= ============= ============= =============
+Scan shift          2,386         813           10,238        2,435         3,192
+SRAM                67            140           192           179           18
+Slice pin                                       0             0             0
+Functional          410           429           1,708         2,236         2,627
+Total               2,863         1,382         12,138        4,850         5,837
+Area (um2)          218.1         116.8         1,002.0       406.5         482.2
+Buffers per flop    0.42          0.20          0.68          0.27          0.33
+=================== ============= ============= ============= ============= =============
 
 Every chain link runs from a flop's QN straight to the next flop's SI with no
 logic, so its data path is the clock-to-QN alone, 36 to 47 ps at FF. Neither
@@ -411,10 +417,13 @@ taps and repair buffers.
 6.2 Top
 -------
 
-The top's die is 473.7 x 221.1 um (104,758 um2, 2.14:1) with the four slices in
-a row along the south, 4 um apart, and a strip 46.9 um deep along the north. The
+The top's die is 473.7 x 217.6 um (103,096 um2, 2.18:1) with the four slices in
+a row along the south, 4 um apart, and a strip 43.4 um deep along the north. The
 west pins (``req_``, ``rsp_``) lie within the strip's part of the west edge.
-The fill, miss and ring pins and the clock are on the north edge. The ports of
+The fill, miss and ring pins and the clock are on the north edge. The fill pins
+are held over the middle of the slice row (x = 132 to 312 um), because the fill
+router's registers follow them and drive the update ports of all four slices,
+whose pins lie 111 um apart from x = 55 um. The ports of
 each slice's scan chains (``scan_in[70]`` to ``scan_in[181]`` and the same
 ``scan_out`` indices, 28 chains a slice) are on the north edge straight above
 that slice's own scan pins, over the 12 um at its east end. The stage flops of
@@ -428,22 +437,35 @@ edges. The four permission SRAMs stand in a column west of slice 0.
 --------------------------------------
 
 Utilization counts standard cells (taps and spares in, fill and decap out) over
-the core less macros, slices and their keep-outs. The outline's goal is a die of
-at most 104,800 um2. It is the frozen design's final cell area (12,364 um2) at
-the target of 52% of the core less slices, SRAMs and keep-outs, with the die
-margins of the frozen outline. Because the slices and the column fix the width,
-the goal sets the strip's depth at 46.9 um.
+the core less macros, slices and their keep-outs, and its target is 52% on the
+final layout. The locked goal of the die is at most 104,800 um2, which was the
+frozen design's final cell area (12,364 um2) at 52% with the die margins of the
+frozen outline. Because the slices and the SRAM column fix the width, the
+target sets the strip's depth.
 
-The strip's depth is set by the horizontal tracks that the buses need where
+The die follows from the final cell area of a layout on a trial outline with
+the same flow. On the 796-row trial the floorplan check measured 11,592 um2,
+which at 52% needs 22,292 um2 of free core. Each row frees 127.3 um2
+(471.582 x 0.27 um) and the 811-row core of release 1.0 had 23,907 um2, so
+12.7 rows must go and 13 are cut. The core is 8733 sites by 798 rows
+(471.582 x 215.46 um) and the strip 43.4 um deep. The final layout measures
+52.3% at an aspect of 2.18:1, within 1.8:1 to 2.2:1, with channels of 4 um
+between slices (``runs/fhc_top_outline_3.rst``). Any further cut of cell area
+would need a narrower die, because the aspect reaches 2.2:1 at a strip of
+41.1 um.
+
+The strip's depth is bounded by the horizontal tracks that the buses need where
 they cross it (section 6.4). The first outlines kept the slice chains' ports on
 the east edge, and a strip of 46 um overflowed in global routing, so 52 um was
 built (``runs/fhc_top_outline.rst``). Three further attempts are recorded in
 ``runs/fhc_top_outline_2.rst``. Moving the SRAMs into the strip east of the
 lanes scattered the response path and failed. Moving them to the strip's west
-end met the goal with a 62 um strip at an aspect of 1.87. Moving the slice
+end met the area goal with a 62 um strip at an aspect of 1.87. Moving the slice
 chains' ports to the north edge above each slice takes 170 scan nets off the
-busiest cut, and the 46.9 um strip then routes with the congestion of the old
-52 um strip. That outline was taken.
+busiest cut, and the 46.9 um strip then routed with the congestion of the old
+52 um strip. Release 1.0 was built so, at 49.7%. The layout tool's crosstalk
+cures on nets over the slices and the spread of the fill ports then set the
+present outline, which is derived above.
 
 6.4 Horizontal track budget of the strip
 ----------------------------------------

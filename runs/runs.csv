@@ -45,3 +45,14 @@ release_2,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20380,56.3,make signoff from a
 release_2,fhc_top,signoff,18.5,0.0,7.2,0,0,11800,47331,49.7,make signoff: SIGNOFF PASS (29); hot-handle recovery 55 against the derived 93
 release_2,fhc_slice-a1,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,make signoff: SIGNOFF PASS (29) with frozen
 release_2,fhc_top-a1,signoff,15.9,0.0,7.2,0,0,11800,47362,49.7,make signoff: SIGNOFF PASS (30) with frozen; hot-handle recovery 95 against the derived 118
+fhc_top_outline_3_a,fhc_top,5_1_global_route,22.9,0.0,6.6,727,,,67302,,811 rows; no crosstalk cures over the slices; 5,810 fewer buffers at global route
+fhc_top_outline_3_a,fhc_top,6_final,33.6,0.0,7.6,,0,11451,,47.9,811 rows; no crosstalk cures; repair cells 11,009
+fhc_top_outline_3_b,fhc_top,5_1_global_route,-73.0,-4894.4,6.0,3495,,,69119,,796 rows; worst path the fill update bus into slice 0; stopped
+fhc_top_outline_3_c,fhc_top,3_4_detail_place,-850.1,-5253.8,,,,,62268,,796 rows with a fill router region; global route stopped with congestion
+fhc_top_outline_3_d,fhc_top,5_1_global_route,10.1,0.0,6.5,9113,,,70124,,796 rows; fill ports over the middle of the slice row
+fhc_top_outline_3_d,fhc_top,6_final,22.3,0.0,6.8,,0,11592,,52.7,796 rows; final cell area sets the die of 52%
+fhc_top_outline_3_e,fhc_top,5_1_global_route,20.3,0.0,6.2,9312,,,69510,,798 rows; taken
+fhc_top_outline_3_e,fhc_top,6_final,27.8,0.0,7.1,,0,11638,66445,52.3,798 rows; die 473.7 x 217.6 um; sign-off slack +37.3 ps and +7.0 ps
+fhc_top_outline_3_f,fhc_top,5_1_global_route,-46.8,-9343.6,6.1,2427,,,70309,,798 rows with the miss ports over the middle too; notice queue path; stopped
+signoff_fhc_top_5,fhc_top,signoff,37.3,0.0,7.0,0,0,11552,47331,52.3,whole run on the 52% outline: SIGNOFF PASS (29); recorded; flat timing +32.6 ps and FF hold +3.4 ps
+signoff_fhc_top_5,fhc_top-a1,signoff,37.4,,6.2,,,,,52.3,A1 whole run on the 52% outline killed by the out-of-memory killer with 19 checks passed; no verdict
