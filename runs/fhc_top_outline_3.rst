@@ -125,6 +125,54 @@ the ring registers, 400 um from the cache's S3 register. The fill update bus
 fell from 1,709 to 1,179 cells, the dispatch launch buses from 1,044 to 660
 and the strip buses from the end slices from 1,071 to 565.
 
+The size report of ``scripts/repair_cells.py --compare`` gives every class of
+release 1.0's final top (before) and of the taken layout (after) in the
+following table.
+
+=================================== ====== ====== ======
+Class                               Before  After Change
+=================================== ====== ====== ======
+within u_permission_cache            1,147  2,162 +1,015
+fill update bus to the slices        1,709  1,179   -530
+dispatch launch to the slice queues  1,044    660   -384
+scan enable                            818  1,019   +201
+high fan-out within one unit           952    933    -19
+request ingest to the lanes            775    753    -22
+within u_lane*                         712    605   -107
+strip bus from slice 0                 563    232   -331
+to or from the permission cache        560    412   -148
+port nets                              541    212   -329
+strip bus from slice 3                 508    333   -175
+key fan-out to the lanes               427    409    -18
+within u_result_merge                  406    290   -116
+port buffers, west ports               220    387   +167
+port buffers, scan ports               369    369     +0
+within u_fill_router                   303    365    +62
+port buffers, north ports              289    326    +37
+SRAM pins                              271    105   -166
+reset                                  112    263   +151
+strip bus into slice 0                 238     15   -223
+lane to dispatch                       236    171    -65
+strip bus from slice 1                 223     93   -130
+strip bus from slice 2                 220    212     -8
+strip bus into slice 3                  86    195   +109
+response path to the west port         169    129    -40
+to or from the event counters          153     85    -68
+between other units                     84     59    -25
+within u_request_ingest                 49     81    +32
+within u_event_counters                 53     34    -19
+within u_response_queue                 13     33    +20
+strip bus into slice 1                  30     18    -12
+strip bus into slice 2                  27     16    -11
+within u_dispatch                       23     14     -9
+within u_key_control                     9     11     +2
+within u_ring_registers                  0      1     +1
+repair cells                        13,339 12,181 -1,158
+hold, scan shift                     2,435  3,192   +757
+hold, functional                     2,415  2,645   +230
+=================================== ====== ====== ======
+
+
 5 Hold buffers
 ==============
 
