@@ -161,15 +161,14 @@ Level            Die    A draw Draws run    Distinct windows checked Markers
 ``fhc_slice``    198    40     3 of 3       79                       0
 ``fhc_slice-a1`` 198    40     3 of 3       79                       0
 ``fhc_top``      1,104  221    2 of 3       292                      0
-``fhc_top-a1``   1,104  221    1 of 3       221                      0
+``fhc_top-a1``   1,104  221    2 of 3       292                      0
 ================ ====== ====== ============ ======================== ========
 
-The draws are weighted, so a second draw of the top adds 71 windows that the
-first did not check, and the third of the slice 17. The top's draw with seed
-3 and both further draws of the A1 top started late, behind the second run
-of the A1 top's release bar, and were still running when the session's time
-to land ran out, so they were stopped unfinished (the A1 top's seed 2 at 148 of 221
-windows, both seed 3 draws at about 85). They are not counted above, and are
+The draws are weighted, so a second draw of a top adds 71 windows that the
+first did not check, and the third draw of a slice 17. The seed 3 draws of
+both tops started late, behind the second run of the A1 top's release bar,
+and had checked about 90 of their 221 windows when the session's time to
+land ran out. They were stopped unfinished, are not counted above, and are
 left to the next release run.
 
 The A1 slice's draws take the same windows as the A0 slice's, since the
