@@ -268,6 +268,42 @@ The column "Top, 1.0" is release 1.0's layout, whose die was 221.1 um high.
 The present top has no crosstalk cures over the slices and a die 3.5 um lower
 at 52% utilization, which section 6.3 derives.
 
+The top's repair cells and hold buffers are classed by the nets and units
+that they sit on, each inserted cell traced through buffers and inverters to
+its original driver and real loads. The largest classes of release 1.0's top
+(before) and of the present top (after) are listed in the following table;
+the record of the outline work gives every class.
+
+=================================== ====== ====== ======
+Class                               Before After  Change
+=================================== ====== ====== ======
+Within the permission cache         1,147  2,162  +1,015
+Fill update bus to the slices       1,709  1,179  -530
+Dispatch launch to the slice queues 1,044  660    -384
+Scan enable                         818    1,019  +201
+High fan-out within one unit        952    933    -19
+Request ingest to the lanes         775    753    -22
+Within the hash lanes               712    605    -107
+Strip buses from and into slice 0   801    247    -554
+To or from the permission cache     560    412    -148
+Port nets                           541    212    -329
+Other classes                       4,280  3,999  -281
+Repair cells, all                   13,339 12,181 -1,158
+Hold buffers, scan shift            2,435  3,192  +757
+Hold buffers, functional            2,415  2,645  +230
+=================================== ====== ====== ======
+
+The permission cache's own class grew because its miss notice queue stands
+at the east end of the strip, 400 um from the cache's S3 register; moving
+the miss ports over the middle of the slice row to draw it back failed at
+global route. Most functional hold buffers sit behind the request and fill
+ports, whose minimum input delay of 0 meets registers clocked with the
+tree's insertion. Inside each hash lane the launch and capture clock paths
+part five to six cells below the clock port, since the lane's slot clock
+gates hang on different branches; the lane's registers span most of the
+strip, so no branch of the tree serves a whole lane, and this is not
+changed.
+
 5.5 Registers and queues
 ------------------------
 
