@@ -56,3 +56,7 @@ fhc_top_outline_3_e,fhc_top,6_final,27.8,0.0,7.1,,0,11638,66445,52.3,798 rows; d
 fhc_top_outline_3_f,fhc_top,5_1_global_route,-46.8,-9343.6,6.1,2427,,,70309,,798 rows with the miss ports over the middle too; notice queue path; stopped
 signoff_fhc_top_5,fhc_top,signoff,37.3,0.0,7.0,0,0,11552,47331,52.3,whole run on the 52% outline: SIGNOFF PASS (29); recorded; flat timing +32.6 ps and FF hold +3.4 ps
 signoff_fhc_top_5,fhc_top-a1,signoff,37.4,,6.2,,,,,52.3,A1 whole run on the 52% outline killed by the out-of-memory killer with 19 checks passed; no verdict
+release_3,fhc_slice,signoff,32.6,0.0,9.9,0,0,4442,20380,56.3,make signoff from a clean checkout of 9a051a9 in 98 minutes: SIGNOFF PASS (28); layouts byte for byte as the working folder's
+release_3,fhc_top,signoff,37.3,0.0,7.0,0,0,11552,47331,52.3,make signoff on the 52% outline: SIGNOFF PASS (29); flat timing +32.6 ps and FF hold +3.4 ps
+release_3,fhc_slice-a1,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,make signoff: SIGNOFF PASS (29) with frozen
+release_3,fhc_top-a1,signoff,37.4,0.0,6.2,0,0,11552,47362,52.3,make signoff on the 52% outline: SIGNOFF PASS (30) with frozen; flat timing +32.6 ps and FF hold +2.4 ps; recovery 95 against 118

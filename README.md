@@ -16,24 +16,22 @@ layout of the frozen RTL. A1 is its metal-only respin from spare gates, with
 the two changes of the requirements (gid 0 squashed under root squash, and
 `lookup_ready` falling at two free tracker entries).
 
-Release 1.0.1 is commit `edf964b`. `make signoff` ran on it from a clean
-checkout in 95 minutes, and its summary ends "every level is signed off":
+Release 1.1 is commit `9a051a9`. It puts the top on its 52% outline
+(`runs/fhc_top_outline_3.rst`): no crosstalk cures of the layout tool over
+the slices, the fill ports over the middle of the slice row, and a die of
+473.7 x 217.6 um (aspect 2.18, final utilization 52.3%). The slice, its views
+and the RTL are those of release 1.0.1. `make signoff` ran on it from a clean
+checkout in 98 minutes, and its summary ends "every level is signed off":
 `SIGNOFF PASS fhc_slice`, `SIGNOFF PASS fhc_top`, `SIGNOFF PASS fhc_slice-a1`
-and `SIGNOFF PASS fhc_top-a1`. `signoff run --release` on each of the four
-levels of that build ended SIGNOFF PASS on all four (29, 30, 30 and 31
-checks passed, `runs/release_2.rst`). That release
+and `SIGNOFF PASS fhc_top-a1` (28, 29, 29 and 30 checks passed).
+`signoff run --release` on each of the four levels of that build ended
+SIGNOFF PASS on all four, with the record compared in each: `fhc_slice` 29
+checks passed, `fhc_top` 30, `fhc_slice-a1` 30 and `fhc_top-a1` 31
+(`runs/release_3.rst`).
+
+The previous release, 1.0.1, is commit `edf964b` (`runs/release_2.rst`). It
 keeps release 1.0's layouts, whose top is at 49.7% utilization, and is built
 from its own commit.
-
-After it, the top's outline was cut to the die of 52% utilization
-(`runs/fhc_top_outline_3.rst`): no crosstalk cures of the layout tool over
-the slices, the fill ports over the middle of the slice row, and a strip
-3.5 um shallower. The slice and its views are unchanged. On this commit's
-layout the A0 top ends `SIGNOFF PASS fhc_top` with 29 checks (recorded,
-`signoff_fhc_top_5`). The A1 top's whole run on it was ended by the
-out-of-memory killer with 19 checks passed and no verdict, so A1 is not yet
-signed off on this outline. No `make signoff` from a clean
-checkout and no release bars have been run on the new outline yet.
 
 **RTL freeze.** The RTL is frozen at commit `d57be04` (the last change to
 `rtl/`). A1's RTL is that RTL with the patch `eco/a1_rtl.patch`, which make
@@ -41,41 +39,41 @@ applies to a copy of the tree in `build/a1/tree`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`). The
-top's are those of this commit's 52% outline; release 1.0.1's top figures are
-in `runs/release_2.rst`. Every
+Figures come from the runs named in the last column (records in `runs/`), and
+are those of release 1.1; release 1.0.1's top figures are in
+`runs/release_2.rst`. Every
 figure that rests on the SRAMs' typical-only model is an estimate. A1 figures
 are given where they differ from A0's.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +37.3 ps; A1 +37.4 ps (run killed) | `release_2`, `signoff_fhc_top_5` |
-| Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.0 ps; A1 +6.2 ps (run killed) | as above |
-| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +32.6 ps, FF hold +3.4 ps; A1 not run | `signoff_fhc_top_5` |
+| Setup at SS, 0.888 ns, 5% OCV | WNS >= 0 | +32.6 ps (A1 the same) | +37.3 ps; A1 +37.4 ps | `release_3` |
+| Hold at FF | >= 0 | +9.9 ps (A1 the same) | +7.0 ps; A1 +6.2 ps | `release_3` |
+| Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +32.6 ps, FF hold +3.4 ps; A1 +32.6 ps, +2.4 ps | `release_3` |
 | Lookup interval, 32 / 128-byte handles | 4 / 10 cycles | | 4.00 / 10.00 (A1 the same) | top bench `workload` |
-| Hot-handle recovery after its fill | derived bound, A0 93 / A1 118 cycles (interface datasheet, 5.8) | | 55; A1 95 | top bench `hot_handle`, `release_2`, `hot_handle_goal` |
+| Hot-handle recovery after its fill | derived bound, A0 93 / A1 118 cycles (interface datasheet, 5.8) | | 55; A1 95 | top bench `hot_handle`, `release_3`, `hot_handle_goal` |
 | Slice hit latency | 7 cycles | 6 | | slice bench `latency` |
-| Die area | 18,700 / 104,800 um2 | 18,224 um2 | 103,096 um2 | `release_2`, `signoff_fhc_top_5` |
-| Die, aspect | 1.6:1 / 2:1 | 107.1 x 170.1 um, 1.59:1 | 473.7 x 217.6 um, 2.18:1 | `signoff_fhc_top_5` |
-| Utilization (own script), placed / final | 54% / 52% | 52.8% / 56.3% | 47.9% / 52.3% | `signoff_fhc_top_5` |
-| Channels between slices | 12 um | | 4 um | `own_checks_3` |
-| Cells after synthesis | 52,000 / 36,000 | 20,380 | 47,331 (pending) | `signoff_fhc_top_5` |
+| Die area | 18,700 / 104,800 um2 | 18,224 um2 | 103,096 um2 | `release_3` |
+| Die, aspect | 1.6:1 / 2:1 | 107.1 x 170.1 um, 1.59:1 | 473.7 x 217.6 um, 2.18:1 | `release_3` |
+| Utilization (own script), placed / final | 54% / 52% | 52.8% / 56.3% | 47.9% / 52.3% | `fhc_top_outline_3`, `release_3` |
+| Channels between slices | 12 um | | 4 um | `release_3` |
+| Cells after synthesis | 52,000 / 36,000 | 20,380 | 47,331 (pending) | `release_3` |
 | Placed cells (fill, tap and decap apart) | about 122,000 for the block | 25,463 (taps 2,492) | 66,445 (taps 3,057); block 168,297 | `size-fhc_slice`, `size-fhc_top` |
 | Hold buffers: scan shift / SRAM / functional | | 813 / 140 / 429 | 3,192 / 18 / 2,627 | `size-fhc_slice`, `size-fhc_top` |
-| Scan chain length | 256 flops | 244 with top stages | 255 | `signoff_fhc_top_5` |
-| SLVT share | 28% | 2.6% | 8.5% | `signoff_fhc_top_5` |
-| Spare cells | about 2%, 20 um | 1.88%, 15.5 um | 2.11%, 17.0 um | `signoff_fhc_top_5` |
-| A1 change from spares | under 30 gates each | 4 gates, 13 nets rerouted | 14 gates | `a1_eco`, `fhc_top_outline_3` |
-| Static IR drop | 1.5% a level | 0.25% | 0.77% | `release_2`, `signoff_fhc_top_5` |
-| Insertion delay | 350 / 595 ps | 263.4 ps | 432.3 ps block-wide | `signoff_fhc_top_5` (flops and SRAMs, SS) |
-| Skew | 80 / 100 ps | 28.1 ps | 59.2 ps block-wide | `signoff_fhc_top_5` |
-| Router and DRC faults | 0 | 0 and 0 | 0 and 0 | `release_2`, `signoff_fhc_top_5` |
-| Equivalence, final netlist against RTL | proof | A0 and A1 equivalent; A0 differs from A1 | A0 and A1 equivalent (slices boxed); A0 differs in the A1 case (gate level) | `release_2`, `signoff_fhc_top_5` |
-| Base layers of A1 against A0, below M1 | no difference | none | none | `release_2`, `signoff_fhc_top_5` |
-| Reset: no control output unknown | none | none | none | `signoff_fhc_top_5` |
-| Scan shift through every chain | all | 28 of 28 | 182 of 182 | `signoff_fhc_top_5` |
-| Coverage, lines and branches | 90% | 100%, 100% | 98.8%, 98.6% | `release_2`, `signoff_fhc_top_5` |
-| Mutants, all and control | 85% / 70% | 100% / 85% | 93.3% / 90% | `release_2`, `signoff_fhc_top_5` |
+| Scan chain length | 256 flops | 244 with top stages | 255 | `release_3` |
+| SLVT share | 28% | 2.6% | 8.5% | `release_3` |
+| Spare cells | about 2%, 20 um | 1.88%, 15.5 um | 2.11%, 17.0 um | `release_3` |
+| A1 change from spares | under 30 gates each | 4 gates, 13 nets rerouted | 14 gates | `a1_eco`, `release_3` |
+| Static IR drop | 1.5% a level | 0.25% | 0.77% | `release_3` |
+| Insertion delay | 350 / 595 ps | 263.4 ps | 432.3 ps block-wide; A1 432.7 ps | `release_3` (flops and SRAMs, SS) |
+| Skew | 80 / 100 ps | 28.1 ps | 59.2 ps block-wide; A1 59.7 ps | `release_3` |
+| Router and DRC faults | 0 | 0 and 0 | 0 and 0 | `release_3` |
+| Equivalence, final netlist against RTL | proof | A0 and A1 equivalent; A0 differs from A1 | A0 and A1 equivalent (slices boxed); A0 differs in the A1 case (gate level) | `release_3` |
+| Base layers of A1 against A0, below M1 | no difference | none | none | `release_3` |
+| Reset: no control output unknown | none | none | none | `release_3` |
+| Scan shift through every chain | all | 28 of 28 | 182 of 182 | `release_3` |
+| Coverage, lines and branches | 90% | 100%, 100% | 98.8%, 98.6% | `release_3` |
+| Mutants, all and control | 85% / 70% | 100% / 85% | 93.3% / 90%; A1 90% / 90% | `release_3` |
 
 ## Open items
 
@@ -88,11 +86,11 @@ are given where they differ from A0's.
   minimum input delay of 0, the hash lanes' clock paths part halfway down
   the tree, and the permission cache's notice queue stands 400 um from the
   cache (`runs/fhc_top_outline_3.rst`).
-- On the new outline the A1 top's whole run, its own checks and flat timing,
-  `make signoff` from a clean checkout and the release bars have not been
-  run to the end (`runs/signoff_fhc_top_5.rst`).
-- Flat timing holds at FF with 3.4 ps on the new outline, against 7.0 ps in
-  the top's own run.
+- Flat timing across the hierarchy holds at FF with 3.4 ps at A0 and 2.4 ps
+  at A1. Its worst path, the north port's `fill_key[42]` into the fill
+  router, reads +7.1 and +6.2 ps in the tops' own runs; the flat check reads
+  the layout flow's parasitics, the sign-off command its own extraction
+  (`runs/release_3.rst`).
 - Three queues are deeper than their latency and rate need (slice result
   queue, merge nodes, response queue: 7,320 flops), listed in the
   specification's size section as area-recovery items and not changed.
