@@ -93,11 +93,15 @@ paths as A0's.
 4 Weaknesses
 ============
 
-* Flat timing holds at FF with 3.4 ps, against 7.0 ps in the top's own run,
-  because the slice's internal hold paths read 4 to 6 ps worse flat than
-  alone. It passes, with less margin than release 1.0's 7.2 ps.
+* Flat timing holds at FF with 3.4 ps, against 7.0 ps in the top's own run.
+  It passes, with less margin than release 1.0's 7.2 ps. (An earlier text
+  here put the difference inside the slices; the flat report of
+  ``release_3.rst`` shows the worst path at the top instead, the north
+  port's ``fill_key[42]`` into the fill router, which reads +7.1 ps in the
+  sign-off run. The flat check reads the layout flow's parasitics, the
+  sign-off command its own extraction.)
 * The DRC deck ran on its default draw of windows alone in the A0 run.
 * The A1 top's whole run on this outline was killed by the out-of-memory
   killer: it ran beside two DRC draws and a test run, and its sign-off
-  process held 9 GB. It must be run again, alone, before A1 is signed off
-  on this outline.
+  process held 9 GB. It was run again in release 1.1's ``make signoff``
+  and ended SIGNOFF PASS with 30 checks (``release_3.rst``).
