@@ -143,7 +143,31 @@ with no verdict. The slices ran on to their verdicts. The A1 top then ran
 alone with nine cores, and the A0 top again alone with twelve. On this
 machine of 47 GB a top's release bar runs alone.
 
-5 Not checked
+5 DRC draws
+===========
+
+The ASAP7 deck runs on a draw of about a fifth of each die's 10 um windows
+(212 of the top's 1,056 on this outline). Two more draws were run on each top
+of the release build with ``--only drc --seed 2`` and ``--seed 3``, one at a
+time with twelve cores and each with its own ``--out``.
+``scripts/drc_windows.py`` counts the distinct windows of the whole run's
+draw and the two more. The slices' layouts are byte for byte release
+1.0.1's, whose three draws each (79 of 198 windows, no marker) are in
+``release_2.rst``, section 5, and were not run again.
+
+================ ====== ====== ============ ======================== ======== ========
+Level            Die    A draw Draws run    Distinct windows checked Markers  Minutes
+================ ====== ====== ============ ======================== ======== ========
+``fhc_top``      1,056  212    3 of 3       319                      0        14, 16
+``fhc_top-a1``   1,056  212    3 of 3       319                      0        17, 15
+================ ====== ====== ============ ======================== ======== ========
+
+The second draw adds 69 windows that the first did not check, and the third
+38. Each extra draw ended ``drc 3 of 3 items passed``; the markers that the
+command reports in rules that stock blocks break too are not judged by it.
+No marker was found, so no layout changed.
+
+6 Not checked
 =============
 
 The SRAMs have typical timing and no layout, so paths through them, their

@@ -67,7 +67,7 @@ are given where they differ from A0's.
 | Static IR drop | 1.5% a level | 0.25% | 0.77% | `release_3` |
 | Insertion delay | 350 / 595 ps | 263.4 ps | 432.3 ps block-wide; A1 432.7 ps | `release_3` (flops and SRAMs, SS) |
 | Skew | 80 / 100 ps | 28.1 ps | 59.2 ps block-wide; A1 59.7 ps | `release_3` |
-| Router and DRC faults | 0 | 0 and 0 | 0 and 0 | `release_3` |
+| Router and DRC faults | 0 | 0 and 0 (3 draws, 79 of 198 windows, `release_2`) | 0 and 0 (3 draws, 319 of 1,056 windows) | `release_3` |
 | Equivalence, final netlist against RTL | proof | A0 and A1 equivalent; A0 differs from A1 | A0 and A1 equivalent (slices boxed); A0 differs in the A1 case (gate level) | `release_3` |
 | Base layers of A1 against A0, below M1 | no difference | none | none | `release_3` |
 | Reset: no control output unknown | none | none | none | `release_3` |
