@@ -6,12 +6,14 @@
 package fhc_pkg;
 
   // Sizing
-  localparam int TRACKER_DEPTH     = 16;
-  localparam int RESULT_QUEUE_DEPTH = 8;
-  localparam int SLICE_SCAN_CHAINS = 28;
-  localparam int CORE_SCAN_CHAINS  = 68;
-  localparam int RING_SCAN_CHAINS  = 2;
-  localparam int SCAN_CHAINS       = CORE_SCAN_CHAINS + RING_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS;
+  localparam int TRACKER_DEPTH         = 16;
+  localparam int RESULT_QUEUE_DEPTH    = 7;
+  localparam int MERGE_NODE_DEPTH      = 2;
+  localparam int RESPONSE_QUEUE_DEPTH  = 8;
+  localparam int SLICE_SCAN_CHAINS     = 28;
+  localparam int CORE_SCAN_CHAINS      = 68;
+  localparam int RING_SCAN_CHAINS      = 2;
+  localparam int SCAN_CHAINS           = CORE_SCAN_CHAINS + RING_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS;
 
   // Lanes and slices
   localparam int LANES  = 4;

@@ -20,7 +20,7 @@ module fhc_slice_result_queue #(
 
   // The head register drives the port, and the store holds the rest
   localparam int STORE_DEPTH = DEPTH - 1;
-  localparam int POINTER_WIDTH = $clog2(STORE_DEPTH);
+  localparam int POINTER_WIDTH = STORE_DEPTH > 1 ? $clog2(STORE_DEPTH) : 1;
   localparam int COUNT_WIDTH = $clog2(STORE_DEPTH + 1);
 
   logic                     head_valid_q;

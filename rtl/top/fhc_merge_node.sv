@@ -1,9 +1,10 @@
 // ============================================================================
 // fhc_merge_node.sv
-// Two-input registered merge stage with a two-entry queue
+// Two-input registered merge stage with its queue
 // ============================================================================
 
 module fhc_merge_node #(
+  parameter int DEPTH = fhc_pkg::MERGE_NODE_DEPTH,
   parameter int WIDTH = 226
 ) (
   input  logic                  clk,
@@ -21,21 +22,24 @@ module fhc_merge_node #(
   output logic                  idle
 );
 
-  logic [1:0]            in_ready_q;
-  logic                  last_q;
-  logic [1:0]            count_q;
-  logic                  write_pointer_q;
-  logic                  read_pointer_q;
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int POINTER_WIDTH = DEPTH > 1 ? $clog2(DEPTH) : 1;
+
+  logic [1:0]               in_ready_q;
+  logic                     last_q;
+  logic [COUNT_WIDTH-1:0]   count_q;
+  logic [POINTER_WIDTH-1:0] write_pointer_q;
+  logic [POINTER_WIDTH-1:0] read_pointer_q;
 
   logic             push;
   logic [WIDTH-1:0] push_payload;
   logic             pop;
-  logic [1:0]       count_after;
+  logic [COUNT_WIDTH-1:0] count_after;
   logic [1:0]       waiting;
   logic [1:0]       arbiter_grant;
   logic             arbiter_index;
   logic [1:0]       grant;
-  logic [WIDTH-1:0] entries [2];
+  logic [WIDTH-1:0] entries [DEPTH];
 
   // Input side
   // in_ready is registered, so the input served next cycle is chosen now and
@@ -45,7 +49,7 @@ module fhc_merge_node #(
   assign push         = |(in_valid & in_ready_q);
   assign push_payload = in_ready_q[1] ? in_payload[1] : in_payload[0];
   assign pop          = out_valid & out_ready;
-  assign count_after  = count_q + 2'(push) - 2'(pop);
+  assign count_after  = count_q + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
   assign waiting      = in_valid & ~in_ready_q;
 
   fhc_round_robin #(
@@ -59,7 +63,7 @@ module fhc_merge_node #(
 
   always_comb begin
     grant = '0;
-    if (count_after != 2'd2) begin
+    if (count_after != COUNT_WIDTH'(DEPTH)) begin
       if (|waiting) begin
         grant = arbiter_grant;
       end else begin
@@ -79,27 +83,27 @@ module fhc_merge_node #(
       read_pointer_q  <= 1'b0;
     end else begin
       in_ready_q <= grant;
-      if ((count_after != 2'd2) && (|waiting)) begin
+      if ((count_after != COUNT_WIDTH'(DEPTH)) && (|waiting)) begin
         last_q <= arbiter_index;
       end
       count_q <= count_after;
       if (push) begin
-        write_pointer_q <= ~write_pointer_q;
+        write_pointer_q <= (write_pointer_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
       end
       if (pop) begin
-        read_pointer_q <= ~read_pointer_q;
+        read_pointer_q <= (read_pointer_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       end
     end
   end
 
   // Entries
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry_q;
 
     fhc_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer_q == 1'(entry))),
+      .enable      (push && (write_pointer_q == POINTER_WIDTH'(entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -111,8 +115,8 @@ module fhc_merge_node #(
     assign entries[entry] = entry_q;
   end
 
-  assign out_valid   = count_q != 2'd0;
+  assign out_valid   = count_q != '0;
   assign out_payload = entries[read_pointer_q];
-  assign idle        = count_q == 2'd0;
+  assign idle        = count_q == '0;
 
 endmodule

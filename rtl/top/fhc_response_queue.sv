@@ -39,9 +39,8 @@ module fhc_response_queue
   output logic        idle
 );
 
-  // Eight entries, more than the permission cache holds in flight
-  localparam int DEPTH         = 8;
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int DEPTH         = RESPONSE_QUEUE_DEPTH;
+  localparam int POINTER_WIDTH = DEPTH > 1 ? $clog2(DEPTH) : 1;
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
 
   typedef struct packed {
@@ -110,10 +109,10 @@ module fhc_response_queue
       free_slots_q    <= 5'(DEPTH);
     end else begin
       if (response_valid) begin
-        write_pointer_q <= write_pointer_q + 1'b1;
+        write_pointer_q <= (write_pointer_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
       end
       if (take_queue) begin
-        read_pointer_q <= read_pointer_q + 1'b1;
+        read_pointer_q <= (read_pointer_q == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       end
       count_q      <= count_next;
       free_slots_q <= 5'(DEPTH) - 5'(count_next);
