@@ -8,6 +8,7 @@ module fhc_event_counters
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
 
   input  logic [SLICES-1:0] tag_corrected,
   input  logic [SLICES-1:0] tag_uncorrectable,
@@ -102,6 +103,7 @@ module fhc_event_counters
   logic request_sync;
   logic acknowledge_q;
   logic capture;
+  logic capture_clk;
 
   fhc_synchronizer #(
     .WIDTH (1)
@@ -122,10 +124,15 @@ module fhc_event_counters
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      counter_values <= count_q;
-    end
+  fhc_clock_gate u_capture_clock_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    counter_values <= count_q;
   end
 
   assign counter_acknowledge = acknowledge_q;

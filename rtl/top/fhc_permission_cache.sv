@@ -8,6 +8,7 @@ module fhc_permission_cache
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
   input  logic                          lookup_valid,
   output logic                          lookup_ready,
@@ -74,14 +75,22 @@ module fhc_permission_cache
   logic       clearing_q;
   logic [7:0] clear_address_q;
   logic       clearing_next;
+  logic       clear_clk;
 
   assign clearing_next = clearing_q && clear_address_q != 8'hff;
 
-  always_ff @(posedge clk) begin
+  fhc_clock_gate u_clear_clock_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clearing_q),
+    .test_enable (test_enable),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (!rst_n) begin
       clearing_q      <= 1'b1;
       clear_address_q <= '0;
-    end else if (clearing_q) begin
+    end else begin
       clearing_q      <= clearing_next;
       clear_address_q <= clear_address_q + 8'd1;
     end
@@ -102,15 +111,21 @@ module fhc_permission_cache
   logic                        update_issue;
   logic                        update_in_valid_next;
   logic                        update_ready_q;
+  logic                        update_clk;
 
   assign update_take = update_valid && update_ready_q;
 
-  always_ff @(posedge clk) begin
-    if (update_take) begin
-      update_in_command_q <= update_command;
-      update_in_key_q     <= update_key;
-      update_in_entry_q   <= update_data;
-    end
+  fhc_clock_gate u_update_clock_gate (
+    .clk         (clk),
+    .enable      (update_take),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_in_command_q <= update_command;
+    update_in_key_q     <= update_key;
+    update_in_entry_q   <= update_data;
   end
 
   assign update_in_code = {5'd0, update_in_entry_q, 1'b1, update_in_key_q};
@@ -188,6 +203,10 @@ module fhc_permission_cache
   logic                     s0_way_q;
   logic [31:0]              lookup_key;
   logic [7:0]               s0_set_next;
+  logic                     update_slot;
+  logic                     s0_lookup_clk;
+  logic                     s0_key_clk;
+  logic                     s0_update_clk;
 
   assign lookup_key = {lookup_data[79:64], lookup_context[CTX_CLIENT_ID_LSB +: 16]};
 
@@ -213,20 +232,13 @@ module fhc_permission_cache
     s0_set_q <= s0_set_next;
   end
 
+  // An empty slot loads the update fields as well
+  assign update_slot = !lookup_take && !internal_issue;
+
   always_ff @(posedge clk) begin
     if (lookup_take) begin
       s0_operation_q <= OP_LOOKUP;
       s0_read_q      <= lookup_status == STATUS_OK;
-      s0_key_q       <= lookup_key;
-      s0_status_q    <= lookup_status;
-      s0_fields_q    <= '{
-        operation_class: lookup_context[CTX_OP_CLASS_LSB +: 3],
-        flavor:          lookup_context[CTX_FLAVOR_LSB +: 4],
-        gid:             lookup_context[CTX_GID_LSB +: 32],
-        uid:             lookup_context[CTX_UID_LSB +: 32],
-        request_id:      lookup_context[CTX_REQUEST_ID_LSB +: 16]
-      };
-      s0_data_q      <= lookup_data;
     end else if (internal_issue) begin
       s0_operation_q <= OP_INTERNAL;
       s0_read_q      <= 1'b1;
@@ -234,10 +246,52 @@ module fhc_permission_cache
     end else begin
       s0_operation_q <= OP_UPDATE;
       s0_read_q      <= 1'b1;
-      s0_key_q       <= update_in_key_q;
-      s0_command_q   <= update_in_command_q;
-      s0_code_q      <= update_in_code;
     end
+  end
+
+  // Lookup fields
+  fhc_clock_gate u_s0_lookup_clock_gate (
+    .clk         (clk),
+    .enable      (lookup_take),
+    .test_enable (test_enable),
+    .gated_clk   (s0_lookup_clk)
+  );
+
+  always_ff @(posedge s0_lookup_clk) begin
+    s0_status_q <= lookup_status;
+    s0_fields_q <= '{
+      operation_class: lookup_context[CTX_OP_CLASS_LSB +: 3],
+      flavor:          lookup_context[CTX_FLAVOR_LSB +: 4],
+      gid:             lookup_context[CTX_GID_LSB +: 32],
+      uid:             lookup_context[CTX_UID_LSB +: 32],
+      request_id:      lookup_context[CTX_REQUEST_ID_LSB +: 16]
+    };
+    s0_data_q   <= lookup_data;
+  end
+
+  // Key, kept over an internal slot
+  fhc_clock_gate u_s0_key_clock_gate (
+    .clk         (clk),
+    .enable      (!internal_issue),
+    .test_enable (test_enable),
+    .gated_clk   (s0_key_clk)
+  );
+
+  always_ff @(posedge s0_key_clk) begin
+    s0_key_q <= lookup_take ? lookup_key : update_in_key_q;
+  end
+
+  // Update fields
+  fhc_clock_gate u_s0_update_clock_gate (
+    .clk         (clk),
+    .enable      (update_slot),
+    .test_enable (test_enable),
+    .gated_clk   (s0_update_clk)
+  );
+
+  always_ff @(posedge s0_update_clk) begin
+    s0_command_q <= update_in_command_q;
+    s0_code_q    <= update_in_code;
   end
 
   // ==========================================================================
@@ -522,15 +576,22 @@ module fhc_permission_cache
   // Internal clear of a double-bit error
   // ==========================================================================
 
+  logic internal_clk;
+
   // One clear is held at a time. An error found while one is pending is
   // found again at the next lookup of its set.
   assign internal_found = s2_checked && |double_error && !internal_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (internal_found) begin
-      internal_set_q <= s2_set_q;
-      internal_way_q <= !double_error[0];
-    end
+  fhc_clock_gate u_internal_clock_gate (
+    .clk         (clk),
+    .enable      (internal_found),
+    .test_enable (test_enable),
+    .gated_clk   (internal_clk)
+  );
+
+  always_ff @(posedge internal_clk) begin
+    internal_set_q <= s2_set_q;
+    internal_way_q <= !double_error[0];
   end
 
   // ==========================================================================
@@ -703,6 +764,8 @@ module fhc_permission_cache
   assign drop   = miss && !(|row_match) && !insert;
 
   for (genvar r = 0; r < NOTICE_ROWS; r++) begin : g_row
+    logic row_clk;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         row_valid_q[r] <= 1'b0;
@@ -713,10 +776,15 @@ module fhc_permission_cache
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (insert && row_insert[r]) begin
-        row_key_q[r] <= s3_key_q;
-      end
+    fhc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (insert && row_insert[r]),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_key_q[r] <= s3_key_q;
     end
   end
 
@@ -756,9 +824,18 @@ module fhc_permission_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert) begin
-      queue_key_q[queue_write_q] <= s3_key_q;
+  for (genvar entry = 0; entry < NOTICE_DEPTH; entry++) begin : g_queue
+    logic entry_clk;
+
+    fhc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (insert && queue_write_q == 3'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_key_q[entry] <= s3_key_q;
     end
   end
 

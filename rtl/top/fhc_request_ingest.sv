@@ -8,6 +8,7 @@ module fhc_request_ingest
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               enable,
 
   input  logic               req_valid,
@@ -33,9 +34,9 @@ module fhc_request_ingest
   // Edge buffer, two entries
   // ==========================================================================
 
-  // The port feeds flops through no more than the load mux. The data of a
-  // free entry follows the port every cycle and only its valid bit looks at
-  // req_valid, to keep the late input off the wide enables.
+  // The port feeds flops through no more than the head select. The data of
+  // a free entry follows the port every cycle and only its valid bit looks
+  // at req_valid, to keep the late input off the clock gate enables.
   logic         head_valid;
   logic [255:0] head_data;
   logic         head_last;
@@ -50,6 +51,8 @@ module fhc_request_ingest
   logic head_valid_next;
   logic spare_valid_next;
   logic in_request_next;
+  logic head_clk;
+  logic spare_clk;
 
   assign push       = req_valid & req_ready;
   assign head_stays = head_valid & ~advance;
@@ -69,15 +72,28 @@ module fhc_request_ingest
 
   assign in_request_next = push ? ~req_last : in_request;
 
-  always_ff @(posedge clk) begin
-    if (!head_stays) begin
-      head_data <= spare_valid ? spare_data : req_data;
-      head_last <= spare_valid ? spare_last : req_last;
-    end
-    if (!(head_stays & spare_valid)) begin
-      spare_data <= req_data;
-      spare_last <= req_last;
-    end
+  fhc_clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (~head_stays),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= spare_valid ? spare_data : req_data;
+    head_last <= spare_valid ? spare_last : req_last;
+  end
+
+  fhc_clock_gate u_spare_clock_gate (
+    .clk         (clk),
+    .enable      (~(head_stays & spare_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= req_data;
+    spare_last <= req_last;
   end
 
   // Beats after the first of a request are taken whatever enable says, so
@@ -107,6 +123,7 @@ module fhc_request_ingest
   logic [15:0] request_id;
   logic [1:0]  assigned_lane;
   logic [1:0]  next_lane;
+  logic        header_clk;
 
   logic [7:0]  length;
   logic        length_legal;
@@ -207,12 +224,21 @@ module fhc_request_ingest
   always_ff @(posedge clk) begin
     if (advance) begin
       beat_index <= expect_first ? 3'd1 : beat_index + 3'd1;
-      if (expect_first) begin
-        beats_less_one <= length_beats_less_one;
-        request_id     <= head_data[15:0];
-        assigned_lane  <= chosen_index;
-      end
     end
+  end
+
+  // Header fields
+  fhc_clock_gate u_header_clock_gate (
+    .clk         (clk),
+    .enable      (advance & expect_first),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    beats_less_one <= length_beats_less_one;
+    request_id     <= head_data[15:0];
+    assigned_lane  <= chosen_index;
   end
 
   // ==========================================================================
@@ -229,10 +255,17 @@ module fhc_request_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance & emit) begin
-      malformed_request_id <= emit_request_id;
-    end
+  logic malformed_clk;
+
+  fhc_clock_gate u_malformed_clock_gate (
+    .clk         (clk),
+    .enable      (advance & emit),
+    .test_enable (test_enable),
+    .gated_clk   (malformed_clk)
+  );
+
+  always_ff @(posedge malformed_clk) begin
+    malformed_request_id <= emit_request_id;
   end
 
   assign idle = ~head_valid & ~in_request & ~malformed_valid;

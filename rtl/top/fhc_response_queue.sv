@@ -127,6 +127,7 @@ module fhc_response_queue
 
   logic        malformed_held_q;
   logic [15:0] malformed_id_q;
+  logic        malformed_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,10 +137,15 @@ module fhc_response_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (malformed_valid && !malformed_held_q) begin
-      malformed_id_q <= malformed_request_id;
-    end
+  fhc_clock_gate u_malformed_clock_gate (
+    .clk         (clk),
+    .enable      (malformed_valid && !malformed_held_q),
+    .test_enable (test_enable),
+    .gated_clk   (malformed_clk)
+  );
+
+  always_ff @(posedge malformed_clk) begin
+    malformed_id_q <= malformed_request_id;
   end
 
   assign malformed_ready = ~malformed_held_q;
@@ -151,6 +157,7 @@ module fhc_response_queue
   logic      rsp_valid_q;
   response_t rsp_q;
   response_t malformed_response;
+  logic      output_clk;
 
   // Queued responses go ahead of a malformed one
   assign output_free    = ~rsp_valid_q | rsp_ready;
@@ -171,12 +178,15 @@ module fhc_response_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_queue) begin
-      rsp_q <= entries[read_pointer_q];
-    end else if (take_malformed) begin
-      rsp_q <= malformed_response;
-    end
+  fhc_clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (take_queue || take_malformed),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rsp_q <= take_queue ? entries[read_pointer_q] : malformed_response;
   end
 
   assign rsp_valid      = rsp_valid_q;

@@ -8,6 +8,7 @@ module fhc_ring_registers
 (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
+  input  logic         test_enable,
 
   input  logic         ring_valid,
   input  logic         ring_write,
@@ -102,12 +103,17 @@ module fhc_ring_registers
   assign commit_write = write_access && ring_address == RING_KEY_COMMIT && ring_wdata[0];
 
   for (genvar i = 0; i < 4; i++) begin : g_key_word
-    always_ff @(posedge ring_clk) begin
-      if (!rst_n) begin
-        key_word_q[i] <= '0;
-      end else if (write_access && ring_address == 4'(i)) begin
-        key_word_q[i] <= ring_wdata;
-      end
+    logic word_clk;
+
+    fhc_clock_gate u_clock_gate (
+      .clk         (ring_clk),
+      .enable      (!rst_n || (write_access && ring_address == 4'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      key_word_q[i] <= rst_n ? ring_wdata : '0;
     end
   end
 
@@ -124,6 +130,7 @@ module fhc_ring_registers
   logic            commit_held_q;
   logic [127:0]    committed_key_q;
   logic            commit_start;
+  logic            commit_clk;
 
   assign commit_start = (commit_write || commit_held_q) && state_q == TRANSFER_IDLE && !acknowledge_q && !core_acknowledge_sync;
 
@@ -184,14 +191,15 @@ module fhc_ring_registers
 
   // The key is cleared one cycle into the reset, after the handshake
   // outputs have fallen, so that the core never samples a word in change.
-  always_ff @(posedge ring_clk) begin
-    if (!rst_n) begin
-      if (!request_q && !acknowledge_q) begin
-        committed_key_q <= '0;
-      end
-    end else if (commit_start) begin
-      committed_key_q <= key_word_q;
-    end
+  fhc_clock_gate u_commit_clock_gate (
+    .clk         (ring_clk),
+    .enable      (rst_n ? commit_start : !request_q && !acknowledge_q),
+    .test_enable (test_enable),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    committed_key_q <= rst_n ? key_word_q : '0;
   end
 
   assign ring_key_request     = request_q;

@@ -233,6 +233,7 @@ module fhc_top
   fhc_request_ingest u_request_ingest (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (test_enable),
     .enable               (ingest_enable),
     .req_valid            (req_valid),
     .req_ready            (req_ready_internal),
@@ -490,6 +491,7 @@ module fhc_top
   fhc_permission_cache u_permission_cache (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (test_enable),
     .lookup_valid         (merged_valid),
     .lookup_ready         (merged_ready),
     .lookup_status        (merged_status),
@@ -652,6 +654,7 @@ module fhc_top
   fhc_ring_registers u_ring_registers (
     .ring_clk             (ring_clk),
     .ring_rst_n           (ring_rst_n),
+    .test_enable          (test_enable),
     .ring_valid           (ring_valid),
     .ring_write           (ring_write),
     .ring_address         (ring_address),
@@ -672,6 +675,7 @@ module fhc_top
   fhc_event_counters u_event_counters (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_enable         (test_enable),
     .tag_corrected       (event_tag_corrected),
     .tag_uncorrectable   (event_tag_uncorrectable),
     .data_corrected      (event_data_corrected),
