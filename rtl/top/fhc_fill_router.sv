@@ -79,7 +79,6 @@ module fhc_fill_router
   logic [SLICES-1:0] slice_pending_next;
   logic              perm_pending_next;
   flush_state_t      flush_state_next;
-  logic              accept_clk;
 
   assign fill_accept = fill_valid & fill_ready_q;
 
@@ -137,16 +136,13 @@ module fhc_fill_router
     end
   end
 
-  fhc_clock_gate u_accept_clock_gate (
-    .clk         (clk),
-    .enable      (fill_accept),
-    .test_enable (test_enable),
-    .gated_clk   (accept_clk)
-  );
-
-  always_ff @(posedge accept_clk) begin
-    key_q  <= fill_key;
-    data_q <= fill_data;
+  // fill_valid arrives late from the north edge, so it selects the data
+  // here instead of enabling a clock gate.
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      key_q  <= fill_key;
+      data_q <= fill_data;
+    end
   end
 
   assign fill_ready = fill_ready_q;

@@ -157,7 +157,6 @@ module fhc_response_queue
   logic      rsp_valid_q;
   response_t rsp_q;
   response_t malformed_response;
-  logic      output_clk;
 
   // Queued responses go ahead of a malformed one
   assign output_free    = ~rsp_valid_q | rsp_ready;
@@ -178,15 +177,14 @@ module fhc_response_queue
     end
   end
 
-  fhc_clock_gate u_output_clock_gate (
-    .clk         (clk),
-    .enable      (take_queue || take_malformed),
-    .test_enable (test_enable),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    rsp_q <= take_queue ? entries[read_pointer_q] : malformed_response;
+  // rsp_ready arrives late from the west edge, so it selects the data here
+  // instead of enabling a clock gate, whose check comes a gate delay earlier.
+  always_ff @(posedge clk) begin
+    if (take_queue) begin
+      rsp_q <= entries[read_pointer_q];
+    end else if (take_malformed) begin
+      rsp_q <= malformed_response;
+    end
   end
 
   assign rsp_valid      = rsp_valid_q;
