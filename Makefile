@@ -59,6 +59,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 -include flow/stages.mk
 include scripts/checks.mk
 -include scripts/size.mk
+-include scripts/size_report.mk
 -include eco/a1.mk
 -include flow/eco.mk
 -include scripts/release.mk
