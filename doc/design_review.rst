@@ -13,7 +13,10 @@ Design review table
 
 The plan was reviewed against the requirements before design work, a second
 set of cases was worked through it later, and the protocol models added two
-findings of their own. Each finding that held is listed in the following table with its failing
+findings of their own. The area recovery plan of release 1.2 (queue depths,
+clock gates in place of hold multiplexers, synthesis mapping and layout) was
+reviewed against the requirements, the specification and the interface
+datasheet; its findings are rows A1 to A6. Each finding that held is listed in the following table with its failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named as ``LEVEL:run`` (the plusargs ``+test=run`` of
 that level's testbench). Model runs are those of ``make model``.
@@ -175,3 +178,62 @@ that level's testbench). Model runs are those of ``make model``.
        writes that way after the lookup read it.
      - pipeline model (``pipeline_ecc``, and ``pipeline_erase`` fails without
        the guard); ``fhc_slice:ecc_data``
+   * - A1
+     - The fill router's command register and the response output register were
+       to load through clock gates enabled by ``fill_accept`` and by
+       ``take_queue``, which carry ``fill_valid`` and ``rsp_ready``. A gate's
+       enable is checked a gate delay and a clock buffer ahead of its flops,
+       more than the 37 ps by which release 1.1's worst setup path (from
+       ``fill_valid`` into the fill router) met.
+     - serious
+     - Both registers keep their data multiplexers. The other gates take
+       registered or internal enables only.
+     - Synthesis of the top (44,912 cells); setup at SS in the next layout and
+       sign-off run, not yet made
+   * - A2
+     - The depths were first judged by the bench's ``hot_handle`` case, whose
+       interleaved handles fall on several slices and leave the bound's worst
+       case unexercised. In a case that sends every interleaved lookup to the
+       hot handle's slice, a result queue of 2 gives 108 and 130 cycles (bounds
+       93 and 118) where the bench case gave 84 and 99, and merge nodes of one
+       entry give 117 and 129.
+     - moderate
+     - The result queue is cut to 7 and the merge nodes and response queue stay.
+       The worst case gives 87 and 112 cycles at depths 8 and 7 alike.
+     - Review probe of the worst case, seeds 1 to 5, A0 and A1 (kept outside the
+       locked testbench and not in the repository); ``fhc_top:hot_handle``
+   * - A3
+     - The measured recovery of the interface datasheet (section 5.8) is the
+       sign-off command's bench build, while the simulator's build of the same
+       seed gives other figures (81 and 96 cycles at seed 11).
+     - minor
+     - The datasheet names both builds. The worst-case figures (87 and 112) are
+       added to the specification's size section.
+     - ``fhc_top:hot_handle``
+   * - A4
+     - The script that tried depths rewrote only a depth of 8, so after the
+       result queue was set to 7 its later runs of other result-queue depths
+       used 7.
+     - minor
+     - The depth figures were taken again with a script that sets each depth
+       by pattern and prints it; the chosen depths were measured before the
+       change.
+     - Review probe runs of the worst case
+   * - A5
+     - Gating ``victim_q`` (one bit a set, loaded at a run-time index) would put
+       256 one-bit gates on the tree, each larger than the multiplexer it
+       replaces.
+     - minor
+     - ``victim_q`` keeps its multiplexers; only groups of eight bits or more get
+       gates.
+     - Synthesis of the top
+   * - A6
+     - Every gate's test enable is ``scan_en`` or ``test_mode``, and
+       ``test_mode`` stays high through capture, so logic whose only load is a
+       gate enable (for example the ring key-word write decode) cannot be
+       observed at capture. As multiplexers these loads were observed.
+     - minor
+     - None: the specification states no stuck-at coverage target, and the
+       existing gates of the queues and lanes already work this way. Listed as
+       a weakness of the test mode.
+     - None

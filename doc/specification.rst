@@ -186,13 +186,20 @@ Tracker depth   Slice cells   Slice registers       Note
 =============== ============= ===================== ========================
 
 No depth in range reaches 26,000, so the planned slice size is corrected to
-about 21,000 synthesized cells and the function is kept. The top synthesizes to
+about 21,000 synthesized cells and the function is kept. With the result
+queue cut to seven entries (section 5.5) and the synthesis mapping of
+release 1.2 the slice synthesizes to 19,656 cells and 6,584 registers at
+the chosen depth of 16. The top synthesizes to
 about 47,500 cells with the slices as instances, of which the four hash lanes
 are about 23,000 and the rest mostly the queues at both ends of the strip. Its
 planned size of 18,000 is corrected accordingly: the lanes' state and handle
 buffers alone hold 5,400 flops. The slice lies well within its ceiling of 52,000 cells. The top exceeds its
 ceiling of 36,000 cells and stays within the 1.5 times that the sign-off size
-check allows a synthesized netlist. The whole block synthesizes to 128,885
+check allows a synthesized netlist. Three recovery changes of release 1.2
+(section 5.7) bring the top from 47,331 to 42,695 synthesized cells, so its
+planned size is corrected to about 43,000. What remains above the ceiling is
+mostly the four hash lanes (about 20,000 cells with their 8,244 registers of
+handle buffer, state and result slots, which the lookup rate needs). The whole block synthesizes to 128,885
 cells. Its estimate of about 122,000 is of placed cells, which section 5.4
 compares with the final layouts.
 
@@ -343,9 +350,9 @@ Queue                       Copies  Depth Bits   L     I     Derived Extra flops
 =========================== ======= ===== ====== ===== ===== ======= ===========
 Lane request slots          4       2     167    18    16    2       0
 Dispatch queue              4       2     167    5     4     2       0
-Slice result queue          4       8     226    7     4     2       5,424
-Merge node                  3       2     226    2     4     1       678
-Response queue              1       8     203    7     4     2       1,218
+Slice result queue          4       7     226    7     1     7       0
+Merge node                  3       2     226    2     1     2       0
+Response queue              1       8     203    7     8/7   8       0
 Permission notice queue     1       8     32     \-    \-    stated  0
 Slice tracker               4       16    167    \-    \-    \-      \-
 =========================== ======= ===== ====== ===== ===== ======= ===========
@@ -361,12 +368,45 @@ taken, S0 to S3, the response register and the push that the free count has not
 yet seen. The notice queue's depth is stated in the interface datasheet,
 section 6.3, and its drain is set by firmware.
 
-The slice's result queue, the merge nodes and the response queue are deeper
-than their loops need. Cut to the derived depths they would give up 7,320
-flops with their clock gates and read multiplexers. They are listed as
-area-recovery items and are not changed. Their extra entries let the lookups
-that one fill releases leave at one a cycle, so a cut must first pass the top
-bench's workload run at both handle sizes.
+Release 1.1 derived the result path's depths at the block's rate of one
+lookup in four cycles (2, 1 and 2) and listed the extra 7,320 flops as area
+to recover. The result path must also carry the rates that the interface
+datasheet states for one slice and for the drain after a fill, which the
+table above now uses. The slice port takes a lookup every cycle while its
+results are taken (``I = 1``), and a claim lasts seven cycles, so the result
+queue needs seven entries; with six the slice testbench sees
+``lookup_ready`` fall with free entries in its ``tracker``, ``replace`` and
+``latency`` cases. A merge node keeps one busy input at one result a cycle
+only with two entries, because its ready is chosen a cycle ahead. With one,
+the hot-handle recovery grows to 110 cycles on A0 (bound 93). The response
+queue's depth sets the permission cache's burst rate of seven lookups in
+eight cycles (interface datasheet, section 5.8), since the cache admits a
+lookup only while it owes fewer places than the queue's registered free
+count. The queue therefore stays at eight entries, and the slice's result
+queue is cut from eight to seven.
+
+The depths were measured with the top testbench's ``workload`` run at both
+handle sizes and its ``hot_handle`` case at both revisions and five seeds,
+and with a review case that sends every interleaved lookup to the hot
+handle's slice, the worst case of the bound. The chosen depths give 87 and
+112 cycles in that case on A0 and A1, as eight entries do, against the
+bounds of 93 and 118. The figures of each depth tried are listed in the
+following table (simulator builds, seed 11 for the bench case and seed 2
+for the worst case).
+
+============================== ======= ======= ======= ======= ==============
+Result, merge, response depth  Bench   Bench   Worst   Worst   Slice bench
+                               A0      A1      A0      A1
+============================== ======= ======= ======= ======= ==============
+8, 2, 8 (release 1.1)          81      96      87      112     passes
+7, 2, 8 (taken)                81      96      87      112     passes
+7, 2, 6                        81      96      87      112     passes
+6, 2, 8                        81      96      87      112     fails
+2, 2, 8                        84      99      108     130     fails
+8, 1, 8                        110     116     117     129     passes
+8, 2, 2                        162     171     \-      \-      passes
+2, 1, 2 (derived at I = 4)     146     154     \-      \-      fails
+============================== ======= ======= ======= ======= ==============
 
 The tracker's 16 entries are the slice's sizing parameter (section 5.1) and are
 stated in the interface datasheet. Lookups that hit hold an entry for about
@@ -431,6 +471,85 @@ first within each (``flow/4_1_cts.tcl``). The links across leaves fall from
 scan shift buffers from 19,782 to 5,687. The SI check cannot be dropped from
 functional repair instead, because the shift mode holds the same check at any
 period.
+
+5.7 Area and power recovery
+---------------------------
+
+Release 1.2 recovers area in three changes of different kinds, each judged
+by the synthesized counts of both levels and by both testbenches. The
+slice's result queue is cut from eight entries to seven (section 5.5). The
+top's wide registers that load under a condition are held by kit clock gates
+instead of multiplexers that feed each flop's own output back, where a group
+of eight bits or more shares the condition and the enable carries no late
+port input. Test mode and scan shift open every gate. Synthesis runs at high
+effort with an area goal, which maps the same logic into fewer, larger cells
+at slightly less area. The counts after each change are listed in the
+following table.
+
+========================================== ============ ============
+Change                                     Slice cells  Top cells
+========================================== ============ ============
+Release 1.1                                20,380       47,331
+Result queue of seven entries              19,998       47,359
+Clock gates instead of hold multiplexers   19,998       44,912
+High effort with an area goal              19,656       42,695
+========================================== ============ ============
+
+The top stays above its ceiling of 36,000 cells. Of its 42,695 cells the
+four hash lanes hold about 20,000, with 8,244 registers of handle buffer,
+SipHash state and result slots that the lookup rate needs (section 5.2), and
+17,944 registers in all leave about 24,700 cells of logic for the whole top.
+The lanes' 16-to-1 read of the handle buffer (about 700 cells a lane) was
+considered for a fourth change. A shifting buffer needs a load multiplexer on
+each of its 1,024 bits and moves them every other cycle, so it was not
+taken. The cells of each level by kind, before (release 1.1) and after, are
+listed in the following table. A hold multiplexer drives a flop's D pin and
+takes that flop's own output, and repair renames some of them in a final
+netlist.
+
+======================= ======== ======== ======== ======== ======== ======== ======== ========
+Kind                    Slice    Slice    Top      Top      Slice    Slice    Top      Top
+                        synth.   synth.   synth.   synth.   final    final    final    final
+                        before   after    before   after    before   after    before   after
+======================= ======== ======== ======== ======== ======== ======== ======== ========
+Flops                   6,811    6,584    17,944   17,944   6,811    6,584    17,944   17,944
+Hold multiplexers       1,026    1,028    2,678    876      1,019    1,021    1,719    718
+Inverters on QN         2,603    2,375    4,660    3,697    2,340    2,176    4,050    3,040
+Clock gates             24       23       77       106      24       23       77       106
+Other logic             9,916    9,646    21,972   20,072   9,780    9,611    21,789   20,272
+Clock tree                                                  488      506      1,276    972
+Setup and limit repair                                      2,336    2,078    11,099   9,703
+Hold buffers                                                1,382    1,490    5,837    3,177
+Port buffers                                                716      707      1,082    1,150
+Spares                                                      567      547      1,572    1,535
+Total                   20,380   19,656   47,331   42,695   25,463   24,743   66,445   58,617
+======================= ======== ======== ======== ======== ======== ======== ======== ========
+
+Other logic includes the tie cells. The final columns "after" are the
+layouts of the working run ``area_recovery_1`` on release 1.1's outlines;
+with four slices the block places 157,589 cells against 168,297 before and
+the estimate of about 122,000. The outlines derived again from the new cell
+areas, the top's known causes of repair and hold cells (section 5.4) and the
+sign-off of these layouts are open.
+
+Power is taken from each level's sign-off run, with the activity of the
+top testbench's workload run that the run's activity step simulates, the
+SRAMs' power as their models state, and each slice counted at its own run's
+figure in the top. Release 1.1's power is split by kind in the following
+table (``make power-split-LEVEL``). The SRAM figures rest on the SRAMs'
+typical-only models and are estimates.
+
+================================= ========== ==========
+Kind, mW                          Slice      Top
+================================= ========== ==========
+Clock tree buffers and gates      1.65       5.48
+Registers                         3.50       11.94
+SRAMs                             57.32      24.66
+Slices                                       252.92
+Logic                             0.40       5.13
+Repair, hold and port buffers     0.37       3.11
+Total                             63.23      303.23
+================================= ========== ==========
 
 6 Floorplan
 ===========

@@ -1,0 +1,73 @@
+.. ===========================================================================
+   area_recovery_1.rst
+   Area and power recovery of release 1.2, first pass
+   ===========================================================================
+
+===============================
+Area recovery, first pass
+===============================
+
+1 Before
+========
+
+Release 1.1's synthesized and final netlists and its sign-off runs
+(``release_3``) were classed by unit and cell kind with
+``scripts/size_report.py`` and ``scripts/power_split.py``. The top's
+synthesized netlist held 2,678 hold multiplexers and 4,660 inverters on the
+flops' QN outputs beside its 17,944 flops. The four hash lanes held 22,456
+cells, the permission cache 9,106 and the response queue 3,407. Power came
+from the sign-off runs' per-instance report, with the activity that each run
+simulates from the testbench's workload run (``power/instances.tsv`` and
+``activity/activity.tcl`` of each run's folder), the SRAMs' stated power and,
+at the top, each slice at its own run's figure. The slice drew 63.23 mW, of
+which 57.32 mW were SRAMs, and the top 303.23 mW, of which 252.92 mW were the
+four slices, 24.66 mW its SRAMs, 11.94 mW registers and 5.48 mW clock tree
+buffers and gates. The SRAM figures rest on typical-only models and are
+estimates.
+
+2 Changes
+=========
+
+Three changes of different kinds were made and judged by the synthesized
+counts of both levels and by both testbenches (every case at two seeds in
+the simulator, and the top's ``workload`` and ``hot_handle`` cases at five
+seeds and both revisions).
+
+===================================================== ======== ======== ============================================
+Change                                                Slice    Top      Result
+===================================================== ======== ======== ============================================
+Release 1.1                                           20,380   47,331
+Queue depths at the block's rate (2, 1, 2)            \-       \-       recovery 146 / 154 cycles, slice bench fails
+Result queue 7, merge nodes 2, response queue 8       19,998   47,359   taken; figures unchanged
+Clock gates on 2,678 hold-multiplexer bits            19,998   44,629   fill and response registers' enables late
+Fill and response registers back on multiplexers      19,998   44,912   taken (review finding A1)
+High effort with an area goal in synthesis            19,656   42,695   taken; layout estimate meets the clock
+===================================================== ======== ======== ============================================
+
+The depth trials and their figures are listed in the specification's
+section 5.5. Dropping the keep-register policy of synthesis saved only 541
+cells and was not taken. The top stays above 36,000 cells, and its pending
+row carries the best figure.
+
+3 Layout on release 1.1's outlines
+==================================
+
+Both levels were laid out again from the new netlists on release 1.1's
+outlines and settings, eight threads, in the working folder (slice 1.8
+minutes, top 4.7 minutes). The flow's own timing of the final layouts and
+the size reports are listed in the following table.
+
+=============================== ================ ================ ================ ================
+Figure                          Slice, before    Slice, after     Top, before      Top, after
+=============================== ================ ================ ================ ================
+Setup at SS (flow)              +32.6 ps         +36.4 ps         +27.8 ps         +17.6 ps
+Hold at FF (flow)               +9.9 ps          +8.7 ps          +7.1 ps          +1.2 ps
+Router faults                   0                0                0                0
+Placed cells                    25,463           24,743           66,445           58,617
+Setup and limit repair          2,336            2,078            11,099           9,703
+Hold buffers                    1,382            1,490            5,837            3,177
+Clock tree cells                488              506              1,276            972
+=============================== ================ ================ ================ ================
+
+The block places 157,589 cells against 168,297 before and its estimate of
+about 122,000.

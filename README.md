@@ -33,9 +33,19 @@ The previous release, 1.0.1, is commit `edf964b` (`runs/release_2.rst`). It
 keeps release 1.0's layouts, whose top is at 49.7% utilization, and is built
 from its own commit.
 
-**RTL freeze.** The RTL is frozen at commit `d57be04` (the last change to
-`rtl/`). A1's RTL is that RTL with the patch `eco/a1_rtl.patch`, which make
-applies to a copy of the tree in `build/a1/tree`.
+**Release 1.2, in progress.** The main branch carries the area recovery of
+release 1.2 and is not yet released or signed off: the slice's result queue
+cut from eight entries to seven, clock gates in place of the top's hold
+multiplexers, and synthesis at high effort with an area goal
+(`runs/area_recovery_1.rst`, specification section 5.7). The top
+synthesizes to 42,695 cells (release 1.1: 47,331) and the slice to 19,656
+(20,380). Laid out on release 1.1's outlines, the block places 157,589
+cells (168,297). The tables below give release 1.1's figures.
+
+**RTL freeze.** Release 1.1's RTL is frozen at commit `d57be04`; release 1.2
+changes it in commits `40263e9`, `141cc61` and `87f4ef3`. A1's RTL is the RTL
+with the patch `eco/a1_rtl.patch`, which make applies to a copy of the tree
+in `build/a1/tree`.
 
 ## Targets and results
 
@@ -77,9 +87,9 @@ are given where they differ from A0's.
 
 ## Open items
 
-- The top synthesizes to 47,331 cells against its ceiling of 36,000 (the four
-  hash lanes are about 20,000 of them), within the 1.5 times that the size
-  check allows. Listed in `signoff/pending`.
+- The top synthesizes to 42,695 cells on the main branch (47,331 in release
+  1.1) against its ceiling of 36,000, after three recovery changes; the four
+  hash lanes are about 20,000 of them. Listed in `signoff/pending`.
 - The block places 168,297 cells against its estimate of about 122,000;
   hold repair adds 11,365 of them and setup, slew and load repair 20,443.
   At the top the request and fill ports' hold buffers follow from their
