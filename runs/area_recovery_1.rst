@@ -60,6 +60,7 @@ the size reports are listed in the following table.
 =============================== ================ ================ ================ ================
 Figure                          Slice, before    Slice, after     Top, before      Top, after
 =============================== ================ ================ ================ ================
+Utilization (floorplan check)   56.3%            54.6%            52.3%            48.8%
 Setup at SS (flow)              +32.6 ps         +36.4 ps         +27.8 ps         +17.6 ps
 Hold at FF (flow)               +9.9 ps          +8.7 ps          +7.1 ps          +1.2 ps
 Router faults                   0                0                0                0
@@ -71,3 +72,25 @@ Clock tree cells                488              506              1,276         
 
 The block places 157,589 cells against 168,297 before and its estimate of
 about 122,000.
+
+4 Outlines derived again
+========================
+
+The floorplan check of these layouts measures 4,380 um2 of cells in the
+slice's 8,022 um2 of free core (54.6%) and 10,859 um2 in the top's
+22,252 um2 (48.8%).
+
+The slice needs 8,111 um2 of free core at 54%, 1.1% more than its present
+core gives, so its outline stays at 107.1 x 170.1 um (1.59:1). The width is
+set by the four SRAM columns and the height by the SRAM stack and the port
+band, and one row less would raise the utilization to about 55.6%.
+
+The top needs 20,883 um2 of free core at 52%. Each row of its core frees
+127.3 um2, so 11 rows would have to go, which would leave a die of
+473.7 x 214.7 um at an aspect of 2.21:1, beyond 2.2:1. The width is fixed by
+the SRAM column, the four slices and their 4 um channels. At 2.2:1 the die
+may be 215.3 um high, so 8 rows go (798 to 790). That gives 473.7 x 215.5 um
+(102,073 um2) at an aspect of 2.198:1 and a utilization of 51.1%, which is
+below the target because the aspect bounds the cut. A trial of that outline
+is recorded in section 6.
+
