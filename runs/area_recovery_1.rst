@@ -94,3 +94,29 @@ may be 215.3 um high, so 8 rows go (798 to 790). That gives 473.7 x 215.5 um
 below the target because the aspect bounds the cut. A trial of that outline
 is recorded in section 6.
 
+
+6 Trial of the 790-row top
+==========================
+
+The top was laid out once more on the derived core of 790 rows, with four
+threads in a build folder of its own and every other setting as before. It
+routed with no router fault. The figures of both outlines are listed in the
+following table.
+
+=============================== ================ ================
+Figure                          798 rows         790 rows
+=============================== ================ ================
+Utilization (floorplan check)   48.8%            52.4%
+Width over height               2.18             2.20
+Setup at SS (flow, final)       +17.6 ps         +15.5 ps
+Hold at FF (flow, final)        +1.2 ps          +10.1 ps
+Placed cells                    58,617           60,216
+Hold buffers, scan shift        1,630            2,952
+Hold buffers, functional        1,539            2,697
+=============================== ================ ================
+
+The smaller core meets the utilization target, but hold repair added 2,485
+more buffers there, and their cause has not been traced. Neither outline has
+been judged against the other at global route by its worst paths and
+congestion map, and the 790-row layout has not been signed off. The
+committed outline stays at 798 rows.

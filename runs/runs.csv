@@ -62,6 +62,7 @@ release_3,fhc_slice-a1,signoff,32.6,0.0,9.9,0,0,4442,20367,56.3,make signoff: SI
 release_3,fhc_top-a1,signoff,37.4,0.0,6.2,0,0,11552,47362,52.3,make signoff on the 52% outline: SIGNOFF PASS (30) with frozen; flat timing +32.6 ps and FF hold +2.4 ps; recovery 95 against 118
 area_recovery_1,fhc_slice,1_synth,,,,,,11575.2,19656,,result queue of 7 entries; synthesis at high effort with an area goal
 area_recovery_1,fhc_top,1_synth,,,,,,61497.2,42695,,clock gates in place of hold multiplexers; synthesis at high effort with an area goal
-area_recovery_1,fhc_slice,6_final,36.4,0.0,8.7,,0,,24743,,release 1.1 outline; placed cells 24,743
-area_recovery_1,fhc_top,6_final,17.6,0.0,1.2,,0,,58617,,release 1.1 outline; placed cells 58,617; block 157,589
+area_recovery_1,fhc_slice,6_final,36.4,0.0,8.7,,0,,24743,54.6,release 1.1 outline; placed cells 24,743
+area_recovery_1,fhc_top,6_final,17.6,0.0,1.2,,0,,58617,48.8,release 1.1 outline; placed cells 58,617; block 157,589
 area_recovery_1,fhc_slice,signoff,46.4,0.0,8.5,0,0,4309.6,19656,,whole run: SIGNOFF PASS (28); power 63.20 mW
+area_recovery_1_790,fhc_top,6_final,15.5,0.0,10.1,,0,,60216,52.4,derived core of 790 rows; hold buffers 5,662; not signed off

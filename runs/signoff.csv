@@ -1,17 +1,17 @@
 name,figure,value
 fhc_slice,bench_hit_latency_cycles,6
-fhc_slice,cell_area_um2,4441.59
+fhc_slice,cell_area_um2,4309.63
 fhc_slice,core_area_um2,17629.7
 fhc_slice,die_area_um2,18223.8
 fhc_slice,excepted_endpoints,0
 fhc_slice,exceptions,4
-fhc_slice,hold_slack_ns,0.009881
+fhc_slice,hold_slack_ns,0.008469
 fhc_slice,period_ns,0.888
-fhc_slice,power_mw,63.2297
-fhc_slice,setup_slack_ns,0.03264
-fhc_slice,synth_cells,20380
-fhc_slice,timed_endpoints,29612
-fhc_slice,wire_length_um,243388
+fhc_slice,power_mw,63.2026
+fhc_slice,setup_slack_ns,0.046423
+fhc_slice,synth_cells,19656
+fhc_slice,timed_endpoints,28704
+fhc_slice,wire_length_um,234558
 fhc_slice-a1,bench_hit_latency_cycles,6
 fhc_slice-a1,cell_area_um2,4441.59
 fhc_slice-a1,core_area_um2,17629.7
