@@ -528,28 +528,34 @@ Total                   20,380   19,656   47,331   42,695   25,463   24,743   66
 Other logic includes the tie cells. The final columns "after" are the
 layouts of the working run ``area_recovery_1`` on release 1.1's outlines;
 with four slices the block places 157,589 cells against 168,297 before and
-the estimate of about 122,000. The outlines derived again from the new cell
-areas, the top's known causes of repair and hold cells (section 5.4) and the
-sign-off of these layouts are open.
+the estimate of about 122,000. Both levels pass their sign-off runs on these
+layouts. The outlines derived again from the new cell areas and the top's
+known causes of repair and hold cells (section 5.4) are open.
 
 Power is taken from each level's sign-off run, with the activity of the
-top testbench's workload run that the run's activity step simulates, the
-SRAMs' power as their models state, and each slice counted at its own run's
-figure in the top. Release 1.1's power is split by kind in the following
-table (``make power-split-LEVEL``). The SRAM figures rest on the SRAMs'
+testbench's workload run that the run's activity step simulates, the SRAMs'
+power as their models state, and each slice counted at its own run's figure
+in the top. The power of release 1.1 (before) and of the sign-off runs of
+``area_recovery_1`` (after) is split by kind in the following table
+(``make power-split-LEVEL``). The SRAM figures rest on the SRAMs'
 typical-only models and are estimates.
 
-================================= ========== ==========
-Kind, mW                          Slice      Top
-================================= ========== ==========
-Clock tree buffers and gates      1.65       5.48
-Registers                         3.50       11.94
-SRAMs                             57.32      24.66
-Slices                                       252.92
-Logic                             0.40       5.13
-Repair, hold and port buffers     0.37       3.11
-Total                             63.23      303.23
-================================= ========== ==========
+================================= ======== ======== ======== ========
+Kind, mW                          Slice    Slice    Top      Top
+                                  before   after    before   after
+================================= ======== ======== ======== ========
+Clock tree buffers and gates      1.65     1.65     5.48     4.36
+Registers                         3.50     3.49     11.94    10.40
+SRAMs                             57.32    57.32    24.66    24.66
+Slices                                              252.92   252.81
+Logic                             0.40     0.41     5.13     4.66
+Repair, hold and port buffers     0.37     0.34     3.11     2.67
+Total                             63.23    63.20    303.23   299.55
+================================= ======== ======== ======== ========
+
+The top's own power, slices apart, falls from 50.31 to 46.74 mW (7%), mostly
+in its registers and clock tree, whose gated groups no longer load every
+cycle. The slice's power is set by its SRAMs and barely changes.
 
 6 Floorplan
 ===========

@@ -73,7 +73,28 @@ Clock tree cells                488              506              1,276         
 The block places 157,589 cells against 168,297 before and its estimate of
 about 122,000.
 
-4 Outlines derived again
+4 Sign-off of the new layouts
+=============================
+
+``make signoff SIGNOFF_FLAGS="--record -j 9" SIGNOFF_THREADS=8`` ran in the
+working folder on these layouts (started 14:45 UTC). The A0 verdicts are
+listed in the following table.
+
+============ ================================================================
+Level        Result
+============ ================================================================
+fhc_slice    SIGNOFF PASS, 28 passed; setup +46.4 ps, hold +8.5 ps; 63.20 mW
+fhc_top      SIGNOFF PASS, 29 passed; setup +24.1 ps, hold +0.1 ps;
+             hot-handle recovery 55 cycles (goal 93); 299.55 mW
+============ ================================================================
+
+The top's worst hold path at FF runs from ``req_data[180]`` into the request
+ingest's spare register, which is now clocked behind a gate, so its capture
+clock comes one gate later. Its margin of 0.1 ps is the run's hold slack;
+hold repair worked to 6 ps on the flow's own parasitics. The worst setup
+path runs from ``fill_key[0]`` into the fill router (+24.1 ps).
+
+5 Outlines derived again
 ========================
 
 The floorplan check of these layouts measures 4,380 um2 of cells in the
