@@ -40,7 +40,13 @@ multiplexers, and synthesis at high effort with an area goal
 (`runs/area_recovery_1.rst`, specification section 5.7). The top
 synthesizes to 42,695 cells (release 1.1: 47,331) and the slice to 19,656
 (20,380). Laid out on release 1.1's outlines, the block places 157,589
-cells (168,297). The tables below give release 1.1's figures.
+cells (168,297). Whole sign-off runs in the working folder give
+`SIGNOFF PASS fhc_slice` (28 checks; setup +46.4 ps, hold +8.5 ps,
+63.20 mW) and `SIGNOFF PASS fhc_top` (29 checks; setup +24.1 ps, hold
++0.1 ps, 299.55 mW against 303.23 mW). The outlines derived again from the
+new cell areas, the top's causes of repair and hold cells, and release 1.2
+itself (`make signoff` from a clean checkout, the release bars and DRC
+draws) are still to come. The tables below give release 1.1's figures.
 
 **RTL freeze.** Release 1.1's RTL is frozen at commit `d57be04`; release 1.2
 changes it in commits `40263e9`, `141cc61` and `87f4ef3`. A1's RTL is the RTL
