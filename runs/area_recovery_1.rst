@@ -73,6 +73,40 @@ Clock tree cells                488              506              1,276         
 The block places 157,589 cells against 168,297 before and its estimate of
 about 122,000.
 
+The top's repair cells and hold buffers are classed by the nets and units
+that they sit on with ``scripts/repair_cells.py --compare``, release 1.1's
+final top (before) against this layout (after). The largest classes and the
+totals are listed in the following table. The repair-cell total counts port
+buffers with the repair cells, as in the outline records.
+
+=================================== ====== ====== ======
+Class                               Before After  Change
+=================================== ====== ====== ======
+Within the permission cache         2,162  369    -1,793
+Fill update bus to the slices       1,179  1,371  +192
+Scan enable                         1,019  968    -51
+High fan-out within one unit        933    794    -139
+Request ingest to the lanes         753    821    +68
+Dispatch launch to the slice queues 660    713    +53
+Within the hash lanes               605    506    -99
+Strip bus from slice 2              212    595    +383
+Strip bus from slice 0              232    433    +201
+To or from the permission cache     412    297    -115
+Within the result merge             290    34     -256
+Reset                               263    65     -198
+Repair cells, all                   12,181 10,853 -1,328
+Hold buffers, scan shift            3,192  1,630  -1,562
+Hold buffers, functional            2,645  1,547  -1,098
+=================================== ====== ====== ======
+
+The permission cache's own class fell most, since its notice-queue keys, key
+rows and stage registers now load through gates instead of multiplexers fed
+back across the strip. The hold buffers fell on both the scan-shift and the
+functional paths, but no layout change was made for their known causes (the
+lanes' spread over the strip, the ports' minimum input delay of 0 and the
+notice queue's place), so how much of the fall comes from the new clock
+gates' leaves and how much from placement has not been traced.
+
 4 Sign-off of the new layouts
 =============================
 
