@@ -111,16 +111,21 @@ gates' leaves and how much from placement has not been traced.
 =============================
 
 ``make signoff SIGNOFF_FLAGS="--record -j 9" SIGNOFF_THREADS=8`` ran in the
-working folder on these layouts (started 14:45 UTC). The A0 verdicts are
+working folder on these layouts (started 14:45 UTC). The verdicts are
 listed in the following table.
 
-============ ================================================================
-Level        Result
-============ ================================================================
-fhc_slice    SIGNOFF PASS, 28 passed; setup +46.4 ps, hold +8.5 ps; 63.20 mW
-fhc_top      SIGNOFF PASS, 29 passed; setup +24.1 ps, hold +0.1 ps;
-             hot-handle recovery 55 cycles (goal 93); 299.55 mW
-============ ================================================================
+============== ==============================================================
+Level          Result
+============== ==============================================================
+fhc_slice      SIGNOFF PASS, 28 passed; setup +46.4 ps, hold +8.5 ps; 63.20 mW
+fhc_top        SIGNOFF PASS, 29 passed; setup +24.1 ps, hold +0.1 ps;
+               hot-handle recovery 55 cycles (goal 93); 299.55 mW
+fhc_slice-a1   SIGNOFF PASS, 29 passed (frozen included); setup +46.4 ps,
+               hold +8.5 ps
+============== ==============================================================
+
+The scripted A1 change ran on the new A0 databases unchanged: 4 spare gates
+in the slice (13 nets rerouted) and 14 in the top.
 
 The top's worst hold path at FF runs from ``req_data[180]`` into the request
 ingest's spare register, which is now clocked behind a gate, so its capture

@@ -67,3 +67,4 @@ area_recovery_1,fhc_top,6_final,17.6,0.0,1.2,,0,,58617,48.8,release 1.1 outline;
 area_recovery_1,fhc_slice,signoff,46.4,0.0,8.5,0,0,4309.6,19656,,whole run: SIGNOFF PASS (28); power 63.20 mW
 area_recovery_1_790,fhc_top,6_final,15.5,0.0,10.1,,0,,60216,52.4,derived core of 790 rows; hold buffers 5,662; not signed off
 area_recovery_1,fhc_top,signoff,24.1,0.0,0.1,0,0,10769,42695,48.8,whole run: SIGNOFF PASS (29); recovery 55 against 93; power 299.55 mW
+area_recovery_1,fhc_slice-a1,signoff,46.4,0.0,8.5,0,0,4309.6,19623,,A1 from 4 spare gates on the new A0: SIGNOFF PASS (29) with frozen

@@ -13,18 +13,18 @@ fhc_slice,synth_cells,19656
 fhc_slice,timed_endpoints,28704
 fhc_slice,wire_length_um,234558
 fhc_slice-a1,bench_hit_latency_cycles,6
-fhc_slice-a1,cell_area_um2,4441.59
+fhc_slice-a1,cell_area_um2,4309.63
 fhc_slice-a1,core_area_um2,17629.7
 fhc_slice-a1,die_area_um2,18223.8
 fhc_slice-a1,excepted_endpoints,0
 fhc_slice-a1,exceptions,4
-fhc_slice-a1,hold_slack_ns,0.009881
+fhc_slice-a1,hold_slack_ns,0.008469
 fhc_slice-a1,period_ns,0.888
-fhc_slice-a1,power_mw,63.23
-fhc_slice-a1,setup_slack_ns,0.03264
-fhc_slice-a1,synth_cells,20367
-fhc_slice-a1,timed_endpoints,29612
-fhc_slice-a1,wire_length_um,243513
+fhc_slice-a1,power_mw,63.203
+fhc_slice-a1,setup_slack_ns,0.046378
+fhc_slice-a1,synth_cells,19623
+fhc_slice-a1,timed_endpoints,28704
+fhc_slice-a1,wire_length_um,234665
 fhc_top,bench_hot_handle_recovery_cycles,55
 fhc_top,bench_lookup_interval_128b_cycles,10
 fhc_top,bench_lookup_interval_32b_cycles,4
