@@ -122,16 +122,50 @@ fhc_top        SIGNOFF PASS, 29 passed; setup +24.1 ps, hold +0.1 ps;
                hot-handle recovery 55 cycles (goal 93); 299.55 mW
 fhc_slice-a1   SIGNOFF PASS, 29 passed (frozen included); setup +46.4 ps,
                hold +8.5 ps
+fhc_top-a1     SIGNOFF FAIL, 29 passed, electrical failed; setup +24.0 ps,
+               hold +1.0 ps; recovery 95 cycles (goal 118)
 ============== ==============================================================
 
 The scripted A1 change ran on the new A0 databases unchanged: 4 spare gates
-in the slice (13 nets rerouted) and 14 in the top.
+in the slice (13 nets rerouted) and 14 in the top. The A1 top fails on slew
+at SS in both modes, with four pins over 0.32 ns:
+
+::
+
+    fail slew/func/SS: 4 pins over; worst spare_21_0/A 0.3473 ns (at most 0.32),
+        rebuffer2542/A 0.3441 ns (at most 0.32)
+
+The two worst pins are the input of the spare NAND2 ``spare_21_0``, the
+change's ``select`` gate, and a repair buffer, ``rebuffer2542``. The nets
+behind them were not traced in this session. Release 1.1's A1 top passed
+this check with the same change, so the new A0's repair and placement
+around the change's cluster are the place to look. The A1 top is the next
+work.
 
 The top's worst hold path at FF runs from ``req_data[180]`` into the request
 ingest's spare register, which is now clocked behind a gate, so its capture
 clock comes one gate later. Its margin of 0.1 ps is the run's hold slack;
 hold repair worked to 6 ps on the flow's own parasitics. The worst setup
 path runs from ``fill_key[0]`` into the fill router (+24.1 ps).
+
+The project's own checks of the A0 top pass for the outline, chains, spares
+(2.22%, 17.5 um), SLVT share (7.8%), scan shift (182 chains), the reset
+X-check and the block's clock tree (insertion 448.8 ps, skew 65.3 ps). Flat
+timing across the hierarchy fails at FF in both modes, with hold at
+-2.5 ps:
+
+::
+
+    u_request_ingest.spare_data[180]$_DFF_P_/D  273.03  270.53  -2.50 (VIOLATED)
+    u_request_ingest.spare_data[165]$_DFF_P_/D  272.96  271.94  -1.02 (VIOLATED)
+
+These are the paths from ``req_data`` into the request ingest's spare
+register, which now has a gated clock. The gate delays the capture clock
+against the port's minimum input delay of 0. The top's own sign-off run
+reads +0.1 ps on the same path with its own extraction. The fix belongs to
+the port-clocking item of the layout work (an early clock for the port
+registers, or hold buffers on these bits by an ECO stage). Until then the
+flat check stays failed.
 
 5 Outlines derived again
 ========================

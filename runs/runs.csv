@@ -68,3 +68,4 @@ area_recovery_1,fhc_slice,signoff,46.4,0.0,8.5,0,0,4309.6,19656,,whole run: SIGN
 area_recovery_1_790,fhc_top,6_final,15.5,0.0,10.1,,0,,60216,52.4,derived core of 790 rows; hold buffers 5,662; not signed off
 area_recovery_1,fhc_top,signoff,24.1,0.0,0.1,0,0,10769,42695,48.8,whole run: SIGNOFF PASS (29); recovery 55 against 93; power 299.55 mW
 area_recovery_1,fhc_slice-a1,signoff,46.4,0.0,8.5,0,0,4309.6,19623,,A1 from 4 spare gates on the new A0: SIGNOFF PASS (29) with frozen
+area_recovery_1,fhc_top-a1,signoff,24.0,0.0,1.0,0,0,10769,42625,48.8,A1 from 14 spare gates on the new A0: SIGNOFF FAIL (29 passed); slew 0.347 ns at the select spare's input and 0.344 ns at a repair buffer (most 0.32); recovery 95 against 118

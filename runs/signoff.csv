@@ -44,16 +44,16 @@ fhc_top,wire_length_um,924450
 fhc_top-a1,bench_hot_handle_recovery_cycles,95
 fhc_top-a1,bench_lookup_interval_128b_cycles,10
 fhc_top-a1,bench_lookup_interval_32b_cycles,4
-fhc_top-a1,cell_area_um2,11552.4
+fhc_top-a1,cell_area_um2,10768.9
 fhc_top-a1,core_area_um2,101607
 fhc_top-a1,die_area_um2,103096
 fhc_top-a1,excepted_endpoints,1024
 fhc_top-a1,exceptions,20
-fhc_top-a1,hold_slack_ns,0.006174
+fhc_top-a1,hold_slack_ns,0.000951
 fhc_top-a1,max_delays_ns,19.888
 fhc_top-a1,period_ns,0.888
-fhc_top-a1,power_mw,303.237
-fhc_top-a1,setup_slack_ns,0.037419
-fhc_top-a1,synth_cells,47362
-fhc_top-a1,timed_endpoints,76116
-fhc_top-a1,wire_length_um,963093
+fhc_top-a1,power_mw,299.553
+fhc_top-a1,setup_slack_ns,0.023987
+fhc_top-a1,synth_cells,42625
+fhc_top-a1,timed_endpoints,76162
+fhc_top-a1,wire_length_um,925032

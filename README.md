@@ -43,7 +43,10 @@ synthesizes to 42,695 cells (release 1.1: 47,331) and the slice to 19,656
 cells (168,297). Whole sign-off runs in the working folder give
 `SIGNOFF PASS fhc_slice` (28 checks; setup +46.4 ps, hold +8.5 ps,
 63.20 mW) and `SIGNOFF PASS fhc_top` (29 checks; setup +24.1 ps, hold
-+0.1 ps, 299.55 mW against 303.23 mW). The outlines derived again from the
++0.1 ps, 299.55 mW against 303.23 mW) and `SIGNOFF PASS fhc_slice-a1`. The
+A1 top fails on slew at the A1 change's select gate, and flat timing of the
+A0 top fails at FF by 2.5 ps on two request-port bits into the now gated
+ingest register. The outlines derived again from the
 new cell areas, the top's causes of repair and hold cells, and release 1.2
 itself (`make signoff` from a clean checkout, the release bars and DRC
 draws) are still to come. The tables below give release 1.1's figures.
