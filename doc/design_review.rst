@@ -188,8 +188,9 @@ that level's testbench). Model runs are those of ``make model``.
      - serious
      - Both registers keep their data multiplexers. The other gates take
        registered or internal enables only.
-     - Synthesis of the top (44,912 cells); setup at SS in the next layout and
-       sign-off run, not yet made
+     - Synthesis of the top (44,912 cells); the top's sign-off run
+       ``area_recovery_1`` (setup +24.1 ps at SS, worst path ``fill_key[0]``
+       into the fill router)
    * - A2
      - The depths were first judged by the bench's ``hot_handle`` case, whose
        interleaved handles fall on several slices and leave the bound's worst
