@@ -148,7 +148,11 @@ clock comes one gate later. Its margin of 0.1 ps is the run's hold slack;
 hold repair worked to 6 ps on the flow's own parasitics. The worst setup
 path runs from ``fill_key[0]`` into the fill router (+24.1 ps).
 
-The project's own checks of the A0 top pass for the outline, chains, spares
+The final netlists of both A0 levels are proved equivalent to their RTL
+(``make equiv-final-LEVEL``, the top's slices as black boxes). The slice's
+own checks pass (reset X-check, scan shift of 28 chains, clock tree
+insertion 258.9 ps and skew 25.3 ps). The project's own checks of the A0 top
+pass for the outline, chains, spares
 (2.22%, 17.5 um), SLVT share (7.8%), scan shift (182 chains), the reset
 X-check and the block's clock tree (insertion 448.8 ps, skew 65.3 ps). Flat
 timing across the hierarchy fails at FF in both modes, with hold at
@@ -166,6 +170,13 @@ reads +0.1 ps on the same path with its own extraction. The fix belongs to
 the port-clocking item of the layout work (an early clock for the port
 registers, or hold buffers on these bits by an ECO stage). Until then the
 flat check stays failed.
+
+On A1 the scripted change's netlists are proved equivalent to the A1 RTL at
+both levels, the slice's A0 netlist is proved different from it, and the
+top's A0 netlist fails the A1 case at gate level while the A1 netlist passes
+it. The slice's base layers below M1 show no difference from A0 by XOR; the
+top's comparison had not ended when this record was written. The A1 own
+checks pass but for the same flat FF hold of -2.5 ps.
 
 5 Outlines derived again
 ========================
