@@ -93,8 +93,24 @@ proc plan_net {name} { return [dict get $::net_by_name $name] }
 # A scan flop drives its QN weakly, and at the top the patch's wire to a spare
 # cluster broke the slew limit on two gid bits. With eco_buffered_inputs set,
 # a patch input whose net already feeds a buffer of the repair reads that
-# buffer's copy, which carries the same value. Hold buffers are left out,
-# since their delay would fall on the patch path.
+# buffer's copy, which carries the same value, or else the copy behind a
+# pair of the repair's inverters. Hold buffers are left out, since their
+# delay would fall on the patch path.
+proc inverted_copy {net} {
+    if {$net eq ""} { return "" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match hold* [$inst getName]] ||
+            ![regexp {^INV} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+        }
+    }
+    return ""
+}
+
 set copies 0
 if {$eco_buffered_inputs} {
     dict for {signal net_name} $plan_inputs {
@@ -109,6 +125,11 @@ if {$eco_buffered_inputs} {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set copy [$output getNet] }
             }
             if {$copy ne ""} { break }
+        }
+        # Without a buffer, a pair of the repair's inverters carries the
+        # same value: the second one's output is taken.
+        if {$copy eq ""} {
+            set copy [inverted_copy [inverted_copy [plan_net $net_name]]]
         }
         if {$copy ne ""} {
             dict set plan_inputs $signal [string map {\\ {}} [$copy getName]]
