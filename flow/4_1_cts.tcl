@@ -126,6 +126,58 @@ foreach entry $sram_clocks {
     incr index
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Port registers on an early branch
+# ----------------------------------------------------------------------------
+# Registers that capture straight from a port with a minimum input delay of
+# 0 against the mean clock arrival need hold buffers on every bit unless
+# their clock comes before the mean. The clock gates of such registers are
+# moved up the tree by the number of buffers set for them, each move taking
+# the gate's clock pin from a buffer's output to its input. A buffer left
+# without loads goes, with its net. A level without the setting has none.
+if {![info exists early_clock_gates]} { set early_clock_gates {} }
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set report [open $reports_dir/4_1_early_clocks.rpt w]
+foreach entry $early_clock_gates {
+    lassign $entry pattern levels
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [regexp {^ICG} [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] == 0} { error "no clock gate matches the early-clock pattern $pattern" }
+    foreach inst $gates {
+        set pin [$inst findITerm CLK]
+        set path {}
+        for {set i 0} {$i < $levels} {incr i} {
+            set net [$pin getNet]
+            set driver [clock_driver $net]
+            if {$driver eq "" || ![is_buffer $driver]} { break }
+            set feed [[$driver findITerm A] getNet]
+            $pin disconnect
+            $pin connect $feed
+            lappend path [$driver getName]
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+        }
+        puts $report [format "%-48s up %d past %s" [$inst getName] [llength $path] [join $path " "]]
+    }
+}
+close $report
 source $flow_dir/supplies.tcl
 
 # ----------------------------------------------------------------------------

@@ -26,7 +26,9 @@ report_corners 5_1_before
 # ----------------------------------------------------------------------------
 # Limits first, the held nets' included, then the timing repairs with the
 # held trees kept as they are. A second setup pass runs on the routes that
-# the first left.
+# the first left. Hold is repaired here where the level asks for it; the
+# routed layout's hold is repaired on extracted wires in the stage after
+# detailed routing.
 if {$route_area_per_period ne ""} {
     set_opt_config -area_per_period $route_area_per_period
 }
@@ -34,7 +36,9 @@ global_route -start_incremental
 repair_held_nets $held_ports
 keep_held_trees $held_ports 1
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$global_route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 keep_held_trees $held_ports 0
 detailed_placement
 global_route -end_incremental

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 source $flow_dir/$level.tcl
 source $flow_dir/clocked.tcl
-load_clocked_stage 5_3_fill none
+load_clocked_stage 5_4_fill none
 
 # The database and DEF are written before extraction, which drops the
 # router's patches from the design.

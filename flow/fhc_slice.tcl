@@ -136,6 +136,10 @@ set cts_ndr              root_only
 set cts_setup_margin     5.0
 set hold_margin          6.0
 set hold_buffer_percent  10
+# Hold margin of the repair on the routed, extracted layout
+set route_hold_margin    6.0
+# Hold repair on the global routes as well as after detailed routing
+set global_route_hold_repair 1
 set held_ports           {scan_en test_mode}
 # Every port of the slice keeps the buffer that the repair gives it.
 set keep_port_buffers    0

@@ -16,13 +16,14 @@ set block_scene_libs     [list slow $slice_views/fhc_slice_slow.lib fast $slice_
 # ----------------------------------------------------------------------------
 # Four slices in a row along the south and the strip of top logic above. The
 # permission SRAMs stand in a column west of slice 0, which keeps the strip
-# free of macros for the buses along it. Core of 8733 sites by 798 rows
-# (471.582 x 215.46 um): a 31 um column, four slices 4 um apart and a strip
-# 43.4 um deep above the slices' halo, which sets the utilization of the
-# final layout at 52%. The slice chains leave on the north edge, so that no
-# scan net runs along the strip.
+# free of macros for the buses along it. Core of 8733 sites by 790 rows
+# (471.582 x 213.3 um): a 31 um column, four slices 4 um apart and a strip
+# 41.2 um deep above the slices' halo, which sets the utilization of the
+# final layout at 52% (specification, section 6.3) and the die's aspect at
+# 2.2:1. The slice chains leave on the north edge, so that no scan net runs
+# along the strip.
 set core_sites           8733
-set core_rows            798
+set core_rows            790
 set core_margin          1.08
 
 set block_master         fhc_slice
@@ -174,6 +175,12 @@ set cts_root_buffer      BUFx16f_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew         60
 set cts_ndr              root_only
+# Clock gates moved up the tree ahead of the mean arrival, as {pattern
+# buffers}. None: the request ingest's gates moved two buffers up came 55 ps
+# ahead at SS, past the window of 5% of the period that port registers keep
+# around the mean, and one buffer up gave more hold buffers after global
+# routing than it took from the request port.
+set early_clock_gates    {}
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree
@@ -181,6 +188,14 @@ set cts_ndr              root_only
 set cts_setup_margin     5.0
 set hold_margin          6.0
 set hold_buffer_percent  10
+# Hold margin of the repair on the routed, extracted layout
+set route_hold_margin    6.0
+# No hold repair on the global routes: their estimate of the long clock
+# nets gave the tree 45 ps of skew at FF where the routed layout has 35 and
+# the placement estimate 24, and the repair there added up to 3,000 hold
+# buffers that the routed layout didn't need. Hold is repaired after
+# detailed routing on extracted wires.
+set global_route_hold_repair 0
 set held_ports           {scan_en test_mode}
 # The second setup pass on the global routes took out the buffer of
 # fill_valid, which sign-off wants on every port.

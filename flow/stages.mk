@@ -105,10 +105,11 @@ $(call place_stage,$(1),4_1_cts,$(BUILD)/$(1)/3_4_detail_place.odb $(FLOW_CLOCKE
 $(call place_stage,$(1),4_2_repair,$(BUILD)/$(1)/4_1_cts.odb $(FLOW_CLOCKED))
 $(call place_stage,$(1),5_1_global_route,$(BUILD)/$(1)/4_2_repair.odb $(FLOW_CLOCKED))
 $(call place_stage,$(1),5_2_route,$(BUILD)/$(1)/5_1_global_route.odb $(FLOW_CLOCKED))
-$(call place_stage,$(1),5_3_fill,$(BUILD)/$(1)/5_2_route.odb)
+$(call place_stage,$(1),5_3_hold,$(BUILD)/$(1)/5_2_route.odb $(FLOW_CLOCKED))
+$(call place_stage,$(1),5_4_fill,$(BUILD)/$(1)/5_3_hold.odb)
 
-$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_3_fill.odb flow/6_1_final.tcl $(FLOW_CLOCKED) $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1)) $$(SHIFT_SDC_$(1)) FORCE
-	@$(content_stamp) $$@ $(BUILD)/$(1)/5_3_fill.odb flow/6_1_final.tcl $(FLOW_CLOCKED) $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1)) $$(SHIFT_SDC_$(1))
+$(BUILD)/$(1)/6_final.stamp: $(BUILD)/$(1)/5_4_fill.odb flow/6_1_final.tcl $(FLOW_CLOCKED) $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1)) $$(SHIFT_SDC_$(1)) FORCE
+	@$(content_stamp) $$@ $(BUILD)/$(1)/5_4_fill.odb flow/6_1_final.tcl $(FLOW_CLOCKED) $(FLOW_COMMON) $$(LEVEL_INPUTS_$(1)) $$(SHIFT_SDC_$(1))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/6_final.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -149,7 +150,7 @@ $(1)-layout_checks: $(BUILD)/$(1)/6_final.def
 .PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final
 $(1)-cts: $(BUILD)/$(1)/4_2_repair.odb
 $(1)-global_route: $(BUILD)/$(1)/5_1_global_route.odb
-$(1)-route: $(BUILD)/$(1)/5_3_fill.odb
+$(1)-route: $(BUILD)/$(1)/5_4_fill.odb
 endef
 
 # The top's layout holds the routed slice's GDS in each slice instance.
