@@ -104,6 +104,57 @@ while {[llength [set far [out_of_reach $points $clusters $reach]]] > 0} {
     lappend clusters [list $x $y 0]
 }
 
+# Global placement can leave logic over a macro before legalization, so a
+# cluster's centre may fall on one. Legalization then parted such a cluster
+# to both sides of a slice at the top, 127 um from its tie cell. A centre on
+# a macro of the masters in spare_macro_keepout moves to the nearest place
+# beside that macro, clear of it by the cluster's extent, that lies on no
+# macro.
+if {![info exists spare_macro_keepout]} { set spare_macro_keepout {} }
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [matches_any [[$inst getMaster] getName] $spare_macro_keepout]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set clear_x     [ord::microns_to_dbu 4.5]
+set clear_below [ord::microns_to_dbu 5.0]
+set clear_above [ord::microns_to_dbu 2.5]
+set core_box    [$block getCoreArea]
+proc on_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $box }
+    }
+    return ""
+}
+proc off_macros {x y} {
+    set box [on_macro $x $y]
+    if {$box eq ""} { return [list $x $y] }
+    lassign $box x0 y0 x1 y1
+    set moves [list \
+        [list [expr {$x - $x0 + $::clear_x}] [expr {$x0 - $::clear_x}] $y] \
+        [list [expr {$x1 - $x + $::clear_x}] [expr {$x1 + $::clear_x}] $y] \
+        [list [expr {$y - $y0 + $::clear_below}] $x [expr {$y0 - $::clear_below}]] \
+        [list [expr {$y1 - $y + $::clear_above}] $x [expr {$y1 + $::clear_above}]]]
+    foreach move [lsort -integer -index 0 $moves] {
+        lassign $move distance nx ny
+        if {$nx < [$::core_box xMin] || $nx > [$::core_box xMax] ||
+            $ny < [$::core_box yMin] || $ny > [$::core_box yMax]} { continue }
+        if {[on_macro $nx $ny] eq ""} { return [list $nx $ny] }
+    }
+    error "spare cluster at [ord::dbu_to_microns $x], [ord::dbu_to_microns $y] um finds no place off the macros"
+}
+set moved_clusters 0
+set clusters [lmap cluster $clusters {
+    lassign $cluster cx cy wide
+    lassign [off_macros $cx $cy] nx ny
+    if {$nx != $cx || $ny != $cy} { incr moved_clusters }
+    list $nx $ny $wide
+}]
+puts "spares: $moved_clusters cluster centres moved off macros"
+
 # ----------------------------------------------------------------------------
 # Cluster contents
 # ----------------------------------------------------------------------------
@@ -187,7 +238,7 @@ source $flow_dir/supplies.tcl
 
 set share [expr {100.0 * $spare_area / $logic_area}]
 set report [open $reports_dir/3_3_spares.rpt w]
-puts $report [format "clusters %d, kits %d, wide clusters %d" $number $total_kits $wide_clusters]
+puts $report [format "clusters %d, kits %d, wide clusters %d, %d moved off macros" $number $total_kits $wide_clusters $moved_clusters]
 puts $report [format "spare area %.1f um2, %.2f%% of %.1f um2 of logic" $spare_area $share $logic_area]
 close $report
 puts [format "spares: %d clusters, %d kits, %d with wide gates, %.1f um2 (%.2f%% of logic)" \

@@ -145,6 +145,8 @@ set spare_reach          20.0
 # at the permission SRAMs' pins 21 um, from the clusters placed for the cells
 # alone, so the block's and the SRAMs' pins count as points to reach.
 set spare_port_points    1
+# A cluster whose centre falls on a slice or an SRAM moves beside it.
+set spare_macro_keepout  {fhc_slice fakeram_*}
 set spare_kit {
     NAND2x1_ASAP7_75t_R  NAND3x1_ASAP7_75t_R  NAND4xp75_ASAP7_75t_R
     NOR2x1_ASAP7_75t_R   NOR3x1_ASAP7_75t_R   NOR4xp75_ASAP7_75t_R
