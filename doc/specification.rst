@@ -242,74 +242,75 @@ those of each level's size reports (``make size-fhc_slice`` and
 ``make size-fhc_top``) on the final layouts, which are listed in the following
 table.
 
-=============== ========= ============ ======== ======= ============
-Level           Instances Synthesized  Placed   Taps    Placed, all
-=============== ========= ============ ======== ======= ============
-``fhc_slice``   4         20,380       25,463   2,492   101,852
-``fhc_top``     1         47,331       66,445   3,057   66,445
-Block                     128,851               13,025  168,297
-=============== ========= ============ ======== ======= ============
+=============== ========= ============ ======== ======= ============ ============
+Level           Instances Synthesized  Placed   Taps    Placed, all  Release 1.1
+=============== ========= ============ ======== ======= ============ ============
+``fhc_slice``   4         19,656       24,743   2,492   98,972       101,852
+``fhc_top``     1         42,695       60,242   2,969   60,242       66,445
+Block                     121,319               12,937  159,214      168,297
+=============== ========= ============ ======== ======= ============ ============
 
-The block places 168,297 cells, 138% of the estimate of 122,000. Synthesis
-alone is 6% above it, and layout adds 39,446 cells, of which hold repair adds
-11,365 and setup, slew and load repair 20,443. The top's repair cells are
-classed by the nets and units that they sit on in
-``runs/fhc_top_outline_3.rst`` (``scripts/repair_cells.py``). The origin of each level's
-placed cells is given in the following table. Repair names its cells by kind,
-and the cells kept from synthesis keep their names.
+Release 1.2's block places 159,214 cells, 130% of the estimate of 122,000
+(release 1.1: 168,297, 138%). Synthesis alone is now 0.6% under the
+estimate, and layout adds 37,895 cells, of which hold repair adds 10,718 and
+setup, slew and load repair 18,243. The figures are those of the layouts of
+``runs/area_recovery_2.rst``. The origin of each level's placed cells is
+given in the following table. Repair names its cells by kind, and the cells
+kept from synthesis keep their names.
 
-=============================== ========= ============ =========
-Origin                          Slice     Top, 1.0     Top
-=============================== ========= ============ =========
-Synthesis                       19,960    46,872       45,565
-Hold repair                     1,382     4,850        5,837
-Setup, slew and load repair     2,336     12,461       11,099
-Port buffers                    716       878          1,082
-Clock tree                      488       857          1,276
-Spares                          567       1,550        1,572
-Tie cells                       14        14           14
-Total                           25,463    67,482       66,445
-=============================== ========= ============ =========
-
-The column "Top, 1.0" is release 1.0's layout, whose die was 221.1 um high.
-The present top has no crosstalk cures over the slices and a die 3.5 um lower
-at 52% utilization, which section 6.3 derives.
+=============================== ========= ========= ========= =========
+Origin                          Slice 1.1 Slice     Top 1.1   Top
+=============================== ========= ========= ========= =========
+Synthesis                       19,960    19,402    45,565    41,887
+Hold repair                     1,382     1,490     5,837     4,758
+Setup, slew and load repair     2,336     2,078     11,099    9,931
+Port buffers                    716       707       1,082     1,152
+Clock tree                      488       506       1,276     952
+Spares                          567       547       1,572     1,542
+Tie cells                       14        13        14        20
+Total                           25,463    24,743    66,445    60,242
+=============================== ========= ========= ========= =========
 
 The top's repair cells and hold buffers are classed by the nets and units
 that they sit on, each inserted cell traced through buffers and inverters to
-its original driver and real loads. The largest classes of release 1.0's top
-(before) and of the present top (after) are listed in the following table;
-the record of the outline work gives every class.
+its original driver and real loads (``scripts/repair_cells.py``). The largest
+classes of release 1.1's top (before) and of release 1.2's (after) are listed
+in the following table; ``runs/area_recovery_2.rst`` gives every class.
 
 =================================== ====== ====== ======
 Class                               Before After  Change
 =================================== ====== ====== ======
-Within the permission cache         1,147  2,162  +1,015
-Fill update bus to the slices       1,709  1,179  -530
-Dispatch launch to the slice queues 1,044  660    -384
-Scan enable                         818    1,019  +201
-High fan-out within one unit        952    933    -19
-Request ingest to the lanes         775    753    -22
-Within the hash lanes               712    605    -107
-Strip buses from and into slice 0   801    247    -554
-To or from the permission cache     560    412    -148
-Port nets                           541    212    -329
-Other classes                       4,280  3,999  -281
-Repair cells, all                   13,339 12,181 -1,158
-Hold buffers, scan shift            2,435  3,192  +757
-Hold buffers, functional            2,415  2,645  +230
+Within the permission cache         2,162  385    -1,777
+Fill update bus to the slices       1,179  1,369  +190
+Scan enable                         1,019  1,025  +6
+High fan-out within one unit        933    825    -108
+Request ingest to the lanes         753    808    +55
+Dispatch launch to the slice queues 660    780    +120
+Within the hash lanes               605    704    +99
+Strip bus from slice 2              212    624    +412
+Within the result merge             290    25     -265
+Reset                               263    80     -183
+Repair cells, all                   12,181 11,083 -1,098
+Hold buffers, scan shift            3,192  2,589  -603
+Hold buffers, functional            2,645  2,169  -476
 =================================== ====== ====== ======
 
-The permission cache's own class grew because its miss notice queue stands
-at the east end of the strip, 400 um from the cache's S3 register; moving
-the miss ports over the middle of the slice row to draw it back failed at
-global route. Most functional hold buffers sit behind the request and fill
-ports, whose minimum input delay of 0 meets registers clocked with the
-tree's insertion. Inside each hash lane the launch and capture clock paths
-part five to six cells below the clock port, since the lane's slot clock
-gates hang on different branches; the lane's registers span most of the
-strip, so no branch of the tree serves a whole lane, and this is not
-changed.
+The permission cache's own class fell most: its notice-queue keys, key rows
+and stage registers load through clock gates, and the miss notice queue now
+stands beside the cache (x = 90 to 98 um) instead of 400 um from it. Most
+functional hold buffers sit behind the request and fill ports (747 and 688),
+whose minimum input delay of 0 meets registers clocked with the tree's
+insertion. Clocking those registers from an early branch was tried and not
+taken: the window that sign-off keeps port registers in around the mean
+arrival, 5% of the period, bounds the move to about one buffer, and that
+gave more hold buffers than it took away. Inside each hash lane the launch
+and capture clock paths part several cells below the clock port, since the
+lane's registers span most of the strip; placement regions that would keep
+a lane together close their boxes to every other unit, and were not taken
+(``runs/area_recovery_2.rst``). The top repairs hold before the tree's
+routes exist and, on extracted wires, after detailed routing, and no longer
+on the global routes, whose estimate of the clock nets' delay added hold
+buffers that the routed layout did not need.
 
 5.5 Registers and queues
 ------------------------
@@ -428,19 +429,22 @@ or the D pin of a top stage flop on a slice chain. SRAM is any SRAM pin, slice
 pin is any pin of a slice instance, and functional is a flop's D pin or an
 output port. A buffer that feeds several classes counts in the first of that
 order. The buffers of the final layouts are listed in the following table,
-with those of the layouts before the chains were stitched by clock leaf.
+with those of the layouts before the chains were stitched by clock leaf and
+those of releases 1.0 and 1.1.
 
-=================== ============= ============= ============= ============= =============
-Class               Slice, before Slice         Top, before   Top, 1.0      Top
-=================== ============= ============= ============= ============= =============
-Scan shift          2,386         813           10,238        2,435         3,192
-SRAM                67            140           192           179           18
-Slice pin                                       0             0             0
-Functional          410           429           1,708         2,236         2,627
-Total               2,863         1,382         12,138        4,850         5,837
-Area (um2)          218.1         116.8         1,002.0       406.5         482.2
-Buffers per flop    0.42          0.20          0.68          0.27          0.33
-=================== ============= ============= ============= ============= =============
+=================== ============= ============= ============= ============= ============= ============= =============
+Class               Slice, before Slice 1.1     Slice 1.2     Top, before   Top, 1.0      Top 1.1       Top 1.2
+=================== ============= ============= ============= ============= ============= ============= =============
+Scan shift          2,386         813           878           10,238        2,435         3,192         2,589
+SRAM                67            140           233           192           179           18            1
+Slice pin                                                     0             0             0             0
+Functional          410           429           379           1,708         2,236         2,627         2,168
+Total               2,863         1,382         1,490         12,138        4,850         5,837         4,758
+Area (um2)          218.1         116.8         127.0         1,002.0       406.5         482.2         384.7
+Buffers per flop    0.42          0.20          0.23          0.68          0.27          0.33          0.27
+=================== ============= ============= ============= ============= ============= ============= =============
+
+Release 1.2's figures are those of the layouts of ``runs/area_recovery_2.rst``.
 
 Every chain link runs from a flop's QN straight to the next flop's SI with no
 logic, so its data path is the clock-to-QN alone, 36 to 47 ps at FF. Neither
@@ -513,30 +517,34 @@ Kind                    Slice    Slice    Top      Top      Slice    Slice    To
                         before   after    before   after    before   after    before   after
 ======================= ======== ======== ======== ======== ======== ======== ======== ========
 Flops                   6,811    6,584    17,944   17,944   6,811    6,584    17,944   17,944
-Hold multiplexers       1,026    1,028    2,678    876      1,019    1,021    1,719    718
-Inverters on QN         2,603    2,375    4,660    3,697    2,340    2,176    4,050    3,040
+Hold multiplexers       1,026    1,028    2,678    876      1,019    1,021    1,719    679
+Inverters on QN         2,603    2,375    4,660    3,697    2,340    2,176    4,050    3,086
 Clock gates             24       23       77       106      24       23       77       106
-Other logic             9,916    9,646    21,972   20,072   9,780    9,611    21,789   20,272
-Clock tree                                                  488      506      1,276    972
-Setup and limit repair                                      2,336    2,078    11,099   9,703
-Hold buffers                                                1,382    1,490    5,837    3,177
-Port buffers                                                716      707      1,082    1,150
-Spares                                                      567      547      1,572    1,535
-Total                   20,380   19,656   47,331   42,695   25,463   24,743   66,445   58,617
+Other logic             9,916    9,646    21,972   20,072   9,780    9,611    21,789   20,092
+Clock tree                                                  488      506      1,276    952
+Setup and limit repair                                      2,336    2,078    11,099   9,931
+Hold buffers                                                1,382    1,490    5,837    4,758
+Port buffers                                                716      707      1,082    1,152
+Spares                                                      567      547      1,572    1,542
+Total                   20,380   19,656   47,331   42,695   25,463   24,743   66,445   60,242
 ======================= ======== ======== ======== ======== ======== ======== ======== ========
 
-Other logic includes the tie cells. The final columns "after" are the
-layouts of the working run ``area_recovery_1`` on release 1.1's outlines;
-with four slices the block places 157,589 cells against 168,297 before and
-the estimate of about 122,000. Both levels pass their sign-off runs on these
-layouts. The outlines derived again from the new cell areas and the top's
-known causes of repair and hold cells (section 5.4) are open.
+Other logic includes the tie cells. The final columns "after" are release
+1.2's layouts (``runs/area_recovery_2.rst``): the slice on its outline of release
+1.1, which stays (section 6.1), and the top on its outline of 790 rows
+(section 6.3), with hold repaired after detailed routing instead of on the
+global routes (section 5.4). With four slices the block places 159,214 cells
+against 168,297 before and the estimate of about 122,000. On release 1.1's
+outline the same top netlist placed 58,617 cells with 3,177 hold buffers
+(``runs/area_recovery_1.rst``); the smaller core and the repair on extracted
+wires, which also closes flat timing at FF, cost 1,625 cells.
 
 Power is taken from each level's sign-off run, with the activity of the
 testbench's workload run that the run's activity step simulates, the SRAMs'
 power as their models state, and each slice counted at its own run's figure
-in the top. The power of release 1.1 (before) and of the sign-off runs of
-``area_recovery_1`` (after) is split by kind in the following table
+in the top. The power of release 1.1 (before) and of release 1.2's
+sign-off runs (after: the slice's of ``area_recovery_1``, whose layout
+stays, and the top's of ``area_recovery_2``) is split by kind in the following table
 (``make power-split-LEVEL``). The SRAM figures rest on the SRAMs'
 typical-only models and are estimates.
 
@@ -544,18 +552,40 @@ typical-only models and are estimates.
 Kind, mW                          Slice    Slice    Top      Top
                                   before   after    before   after
 ================================= ======== ======== ======== ========
-Clock tree buffers and gates      1.65     1.65     5.48     4.36
-Registers                         3.50     3.49     11.94    10.40
+Clock tree buffers and gates      1.65     1.65     5.48     4.37
+Registers                         3.50     3.49     11.94    10.39
 SRAMs                             57.32    57.32    24.66    24.66
 Slices                                              252.92   252.81
-Logic                             0.40     0.41     5.13     4.66
-Repair, hold and port buffers     0.37     0.34     3.11     2.67
-Total                             63.23    63.20    303.23   299.55
+Logic                             0.40     0.41     5.13     4.57
+Repair, hold and port buffers     0.37     0.34     3.11     2.99
+Total                             63.23    63.20    303.23   299.78
 ================================= ======== ======== ======== ========
 
-The top's own power, slices apart, falls from 50.31 to 46.74 mW (7%), mostly
+The top's own power, slices apart, falls from 50.31 to 46.97 mW (7%), mostly
 in its registers and clock tree, whose gated groups no longer load every
 cycle. The slice's power is set by its SRAMs and barely changes.
+
+Release 1.1 (before) and release 1.2 (after) side by side, from the size
+reports and sign-off runs named above and in ``runs/area_recovery_2.rst``:
+
+================================= ================= ================= ================= =================
+Figure                            Slice, before     Slice, after      Top, before       Top, after
+================================= ================= ================= ================= =================
+Synthesized cells                 20,380            19,656            47,331            42,695
+Placed cells                      25,463            24,743            66,445            60,242
+Setup, slew and load repair       2,336             2,078             11,099            9,931
+Repair cells by class, all                                            12,181            11,083
+Hold buffers                      1,382             1,490             5,837             4,758
+Die (um)                          107.1 x 170.1     107.1 x 170.1     473.7 x 217.6     473.7 x 215.5
+Die area (um2)                    18,224            18,224            103,096           102,072
+Aspect                            1.59:1            1.59:1            2.18:1            2.20:1
+Utilization, final                56.3%             54.6%             52.3%             51.8%
+Power (mW), estimate              63.23             63.20             303.23            299.78
+================================= ================= ================= ================= =================
+
+The block's synthesized cells fall from 128,851 to 121,319 and its placed
+cells from 168,297 to 159,214, against the estimate of about 122,000. The
+power figures rest on the SRAMs' typical-only models and are estimates.
 
 6 Floorplan
 ===========
@@ -575,11 +605,18 @@ The core less the macros leaves about 9,200 um2 for cells. At the target of 54%
 this holds 5,000 um2, which covers the synthesized 3,900 um2 with scan, spares,
 taps and repair buffers.
 
+Release 1.2 derives the outline again from its smaller netlist. The final
+layout's floorplan check measures 4,380 um2 of cells in the slice's 8,022 um2
+of free core (54.6%). At 54% the cells need 8,111 um2, 1.1% more than the
+core gives. The width is set by the four SRAM columns and the height by the
+SRAM stack and the port band, and one row less would give about 55.6%, so the
+die stays 107.1 x 170.1 um (1.59:1) (``runs/area_recovery_2.rst``).
+
 6.2 Top
 -------
 
-The top's die is 473.7 x 217.6 um (103,096 um2, 2.18:1) with the four slices in
-a row along the south, 4 um apart, and a strip 43.4 um deep along the north. The
+The top's die is 473.7 x 215.5 um (102,072 um2, 2.20:1) with the four slices in
+a row along the south, 4 um apart, and a strip 41.2 um deep along the north. The
 west pins (``req_``, ``rsp_``) lie within the strip's part of the west edge.
 The fill, miss and ring pins and the clock are on the north edge. The fill pins
 are held over the middle of the slice row (x = 132 to 312 um), because the fill
@@ -590,7 +627,10 @@ each slice's scan chains (``scan_in[70]`` to ``scan_in[181]`` and the same
 that slice's own scan pins, over the 12 um at its east end. The stage flops of
 those chains stand beside their ports. The scan ports of the top's own chains,
 ``scan_en`` and ``test_mode`` are on the east edge. Request ingest and the
-response queue stand against the west pins and the lanes beside them. Dispatch,
+response queue stand against the west pins. The placer spreads each hash
+lane's registers over most of the strip (x = 125 to 435 um); placement
+regions that would keep a lane together close their boxes to every other
+unit and failed (``runs/area_recovery_2.rst``). Dispatch,
 the result merge and the fill router run along the strip above the slices' port
 edges. The four permission SRAMs stand in a column west of slice 0.
 
@@ -611,9 +651,17 @@ which at 52% needs 22,292 um2 of free core. Each row frees 127.3 um2
 12.7 rows must go and 13 are cut. The core is 8733 sites by 798 rows
 (471.582 x 215.46 um) and the strip 43.4 um deep. The final layout measures
 52.3% at an aspect of 2.18:1, within 1.8:1 to 2.2:1, with channels of 4 um
-between slices (``runs/fhc_top_outline_3.rst``). Any further cut of cell area
-would need a narrower die, because the aspect reaches 2.2:1 at a strip of
-41.1 um.
+between slices (``runs/fhc_top_outline_3.rst``). That was release 1.1's outline.
+
+Release 1.2 derives it again from its smaller netlist. On release 1.1's
+outline its final layout measured 10,859 um2 of cells in 22,252 um2 (48.8%),
+which at 52% needs 20,883 um2. Eleven rows would have to go, which gives an
+aspect of 2.21:1, beyond 2.2:1. At 2.2:1 the die may be 215.5 um high, so
+eight go: the core is 8733 sites by 790 rows (471.582 x 213.3 um), the die
+473.7 x 215.5 um (102,072 um2, 2.20:1) and the strip 41.2 um deep. The final
+layout measures 51.8% at 2.20:1, with channels of 4 um
+(``runs/area_recovery_2.rst``). Any further cut of cell area would need a
+narrower die.
 
 The strip's depth is bounded by the horizontal tracks that the buses need where
 they cross it (section 6.4). The first outlines kept the slice chains' ports on

@@ -69,3 +69,10 @@ area_recovery_1_790,fhc_top,6_final,15.5,0.0,10.1,,0,,60216,52.4,derived core of
 area_recovery_1,fhc_top,signoff,24.1,0.0,0.1,0,0,10769,42695,48.8,whole run: SIGNOFF PASS (29); recovery 55 against 93; power 299.55 mW
 area_recovery_1,fhc_slice-a1,signoff,46.4,0.0,8.5,0,0,4309.6,19623,,A1 from 4 spare gates on the new A0: SIGNOFF PASS (29) with frozen
 area_recovery_1,fhc_top-a1,signoff,24.0,0.0,1.0,0,0,10769,42625,48.8,A1 from 14 spare gates on the new A0: SIGNOFF FAIL (29 passed); slew 0.347 ns at the select spare's input and 0.344 ns at a repair buffer (most 0.32); recovery 95 against 118
+area_recovery_2_early2,fhc_top,6_final,8.6,0.0,5.6,,0,,57477,,790 rows; ingest clock gates two buffers up the tree; hold buffers 2826; ingest 55 ps ahead at SS; not taken
+area_recovery_2_early1,fhc_top,6_final,9.7,0.0,7.4,,0,,61560,,798 rows; ingest clock gates one buffer up; hold buffers 5765; not taken
+area_recovery_2_regions,fhc_top,4_2_repair,,,,,,,,,lane placement regions: other units pushed out of the boxes; hold repair stopped at 6333 buffers; not taken
+area_recovery_2_trial,fhc_top,6_final,9.9,0.0,6.0,,0,,59564,52.1,790 rows; routed hold repair instead of repair on global routes; hold buffers 5010; flat FF hold +7.3 ps on flow parasitics
+area_recovery_2_clean,fhc_slice,signoff,46.4,0.0,8.5,0,0,4309.6,19656,54.6,make signoff from a clean clone of 5a388ff: SIGNOFF PASS (28); A1 slice SIGNOFF PASS (29)
+area_recovery_2_clean,fhc_top,signoff,1.7,0.0,4.8,0,0,10965,42695,52.1,same run: SIGNOFF FAIL (28 passed) on slew at 34 spare inputs of a cluster parted over slice 0; run stopped
+area_recovery_2,fhc_top,signoff,18.4,0.0,11.2,0,0,10909,42695,51.8,commit d134d7c: SIGNOFF PASS (29); placed 60242; hold buffers 4758; power 299.78 mW; flat timing passes every corner and mode
