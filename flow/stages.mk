@@ -224,8 +224,8 @@ place: fhc_slice-place fhc_top-place
 doc_images: doc/images/fhc_slice_placed.png doc/images/fhc_top_placed.png \
             doc/images/fhc_slice_final.png doc/images/fhc_top_final.png
 
-# The check must reject its bad case, the chain of 255 flops and a spare
-# cluster of two kinds among its faults.
+# The check must reject its bad case, the chain of 255 flops, a spare
+# cluster of two kinds and a spare 40 um from its tie cell among its faults.
 check_floorplan_case:
 	@mkdir -p $(BUILD)
 	! $(PYTHON) scripts/check_floorplan.py --level fhc_slice --def tests/cases/check_floorplan_bad.def \
@@ -233,5 +233,6 @@ check_floorplan_case:
 	@cat $(BUILD)/check_floorplan_case.rpt
 	grep -q "^scan chains .*FAIL.*holds 255 flops" $(BUILD)/check_floorplan_case.rpt
 	grep -q "^spare mix .*FAIL.*spare_0 lacks AOI/AO/XOR/inverter/scan flop" $(BUILD)/check_floorplan_case.rpt
+	grep -q "^spare ties .*FAIL.*spare_0 reaches" $(BUILD)/check_floorplan_case.rpt
 
 FORCE:

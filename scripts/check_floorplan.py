@@ -458,6 +458,30 @@ def check_spares(cells, masters, settings, report):
     report.result("spares", far == 0 and clusters, "%d clusters, farthest logic cell %.1f um (most %.0f)" % (
         len(centers), worst, reach))
 
+    # Each cluster's inputs are tied by its own tie cell, so a cluster that
+    # legalization parted leaves long tie nets: every spare within reach of
+    # its cluster's tie cell.
+    ties = {}
+    for name, component in cells.items():
+        match = re.match(r"spare_(\d+)_tie$", name)
+        if match:
+            box = box_of(component, masters)
+            ties[match.group(1)] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    parted = []
+    spread = 0.0
+    for key, bs in sorted(boxes.items(), key=lambda item: int(item[0])):
+        if key not in ties:
+            parted.append("spare_%s has no tie cell" % key)
+            continue
+        tx, ty = ties[key]
+        distance = max(math.hypot((b[0] + b[2]) / 2 - tx, (b[1] + b[3]) / 2 - ty) for b in bs)
+        spread = max(spread, distance)
+        if distance > reach:
+            parted.append("spare_%s reaches %.1f um" % (key, distance))
+    report.result("spare ties", not parted and clusters,
+                  "farthest spare %.1f um from its cluster's tie cell (most %.0f) %s" % (
+                      spread, reach, " ".join(parted[:3])))
+
     # Share of the cell area, about 2% by the requirements: 1.5% to 3% passes.
     area = lambda component: masters[component[0]]["size"][0] * masters[component[0]]["size"][1]
     spare_area = sum(area(c) for members in clusters.values() for c in members)

@@ -11,7 +11,7 @@ DIEAREA ( 0 0 ) ( 107136 170100 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1944 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 10260 N DO 1944 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 168750 FS DO 1944 BY 1 STEP 54 0 ;
-COMPONENTS 260 ;
+COMPONENTS 261 ;
     - u_tag_sram0.u_macro fakeram_256x64 + FIXED ( 1080 1080 ) FS ;
     - chain_first SDFHx1_ASAP7_75t_R + PLACED ( 18000 10260 ) N ;
     - chain_last SDFHx1_ASAP7_75t_R + PLACED ( 90000 10260 ) N ;
@@ -272,6 +272,7 @@ COMPONENTS 260 ;
     - long_254 SDFHx1_ASAP7_75t_R + PLACED ( 103600 168750 ) N ;
     - spare_0_0 NAND2x1_ASAP7_75t_R + PLACED ( 50000 90000 ) N ;
     - spare_0_1 NOR2x1_ASAP7_75t_R + PLACED ( 50432 90000 ) N ;
+    - spare_0_tie TIELOx1_ASAP7_75t_R + PLACED ( 10000 90000 ) N ;
 END COMPONENTS
 PINS 7 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
