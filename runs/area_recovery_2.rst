@@ -153,8 +153,15 @@ centre that falls on a slice or an SRAM beside that macro, clear of it by
 the cluster's extent; 15 of the top's 89 clusters moved, the farthest spare
 input stands 5.6 um from its tie cell, and the slice, which sets no such
 keep-out, is unchanged byte for byte. The floorplan check's spare items
-measure the reach of logic cells to clusters, not the spread of a cluster,
-and did not see this.
+measured the reach of logic cells to clusters, not the spread of a cluster,
+and did not see this. A new item, ``spare ties``, measures each spare's
+distance from its cluster's tie cell against the reach of 20 um, and its bad
+case (a spare 40 um from its tie cell) fails. It fails the stopped top
+(89.9 um), passes the new top (5.4 um) and fails the slice, whose clusters
+15 and 19 are parted over SRAMs at 38.3 and 38.5 um; the slice's own
+checks therefore fail, and its sign-off slew check passes. Setting the
+keep-out for the slice's SRAMs would change the slice's layout and views
+and so the top's, and is not done yet.
 
 8 Final layouts
 ===============
@@ -259,7 +266,8 @@ caught. The run notes that the survivors' equivalence proofs were not tried,
 because their synthesis process was killed (exit -9) while the project's own
 checks ran beside it; the mutant figures stand without that proof.
 
-Own checks of the A0 top (``make fhc_top-checks``): the floorplan check
+Own checks of the A0 top (``make fhc_top-checks``, before the item
+``spare ties`` existed; it passes that item too): the floorplan check
 passes every item (51.8%, 2.20:1, chains of at most 255, 89 spare clusters
 with the farthest logic cell 17.7 um away, 2.19% spare share), SLVT share
 7.6%, the reset X-check, scan shift through all 182 chains, and flat timing
@@ -284,4 +292,27 @@ A1 RTL, the slice's A0 netlist is proved different from it, and the top's
 A0 netlists fail the A1 case at gate level (48 of 321 requests answered
 wrong) while the A1 netlists pass it (0). ``make base_layers-fhc_top``
 finds no difference below M1 between A0 and A1 (421,024 placed instances at
-each).
+each). ``make a1-own-checks`` passes: scan shift, reset X-check and flat
+timing of A1 at every corner and mode (FF hold +8.5 ps, SS setup
++24.9 ps), and the floorplan checks of both A1 layouts (before ``spare
+ties``, which the A1 slice fails as the A0 slice does).
+
+The A1 top's whole run, ``make signoff-fhc_top-a1 SIGNOFF_FLAGS="--record
+-j 9"`` (20:38 UTC, 32 minutes), passes, the electrical check included,
+where ``area_recovery_1``'s failed on the select gate's slew:
+
+.. code-block:: text
+
+   SIGNOFF PASS fhc_top-a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +18.2 ps, hold +11.2 ps, hot-handle recovery 95 cycles (goal 118),
+299.79 mW; mutants 28 of 30 (93.3%) and 19 of 20 control (95%) caught.
+
+10 Not done
+===========
+
+Release 1.2 is not cut. ``make signoff`` has not run from a clean checkout
+of the final commit (the clean run at ``5a388ff`` was stopped once its top
+failed), so ``signoff run --release`` and the three DRC draws of each level
+have not run either. The handoff sets of ``make signoff`` were not built
+again.

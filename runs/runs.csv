@@ -76,3 +76,4 @@ area_recovery_2_trial,fhc_top,6_final,9.9,0.0,6.0,,0,,59564,52.1,790 rows; route
 area_recovery_2_clean,fhc_slice,signoff,46.4,0.0,8.5,0,0,4309.6,19656,54.6,make signoff from a clean clone of 5a388ff: SIGNOFF PASS (28); A1 slice SIGNOFF PASS (29)
 area_recovery_2_clean,fhc_top,signoff,1.7,0.0,4.8,0,0,10965,42695,52.1,same run: SIGNOFF FAIL (28 passed) on slew at 34 spare inputs of a cluster parted over slice 0; run stopped
 area_recovery_2,fhc_top,signoff,18.4,0.0,11.2,0,0,10909,42695,51.8,commit d134d7c: SIGNOFF PASS (29); placed 60242; hold buffers 4758; power 299.78 mW; flat timing passes every corner and mode
+area_recovery_2,fhc_top-a1,signoff,18.2,0.0,11.2,0,0,10909,42625,51.8,A1 from 14 spare gates on the new A0 (d134d7c): SIGNOFF PASS (30) with frozen; recovery 95 against 118

@@ -28,32 +28,32 @@ fhc_slice-a1,wire_length_um,234665
 fhc_top,bench_hot_handle_recovery_cycles,55
 fhc_top,bench_lookup_interval_128b_cycles,10
 fhc_top,bench_lookup_interval_32b_cycles,4
-fhc_top,cell_area_um2,10768.9
-fhc_top,core_area_um2,101607
-fhc_top,die_area_um2,103096
+fhc_top,cell_area_um2,10908.9
+fhc_top,core_area_um2,100588
+fhc_top,die_area_um2,102072
 fhc_top,excepted_endpoints,1024
 fhc_top,exceptions,20
-fhc_top,hold_slack_ns,0.000139
+fhc_top,hold_slack_ns,0.011244
 fhc_top,max_delays_ns,19.888
 fhc_top,period_ns,0.888
-fhc_top,power_mw,299.545
-fhc_top,setup_slack_ns,0.024082
+fhc_top,power_mw,299.784
+fhc_top,setup_slack_ns,0.018371
 fhc_top,synth_cells,42695
 fhc_top,timed_endpoints,76162
-fhc_top,wire_length_um,924450
+fhc_top,wire_length_um,921890
 fhc_top-a1,bench_hot_handle_recovery_cycles,95
 fhc_top-a1,bench_lookup_interval_128b_cycles,10
 fhc_top-a1,bench_lookup_interval_32b_cycles,4
-fhc_top-a1,cell_area_um2,10768.9
-fhc_top-a1,core_area_um2,101607
-fhc_top-a1,die_area_um2,103096
+fhc_top-a1,cell_area_um2,10908.9
+fhc_top-a1,core_area_um2,100588
+fhc_top-a1,die_area_um2,102072
 fhc_top-a1,excepted_endpoints,1024
 fhc_top-a1,exceptions,20
-fhc_top-a1,hold_slack_ns,0.000951
+fhc_top-a1,hold_slack_ns,0.011244
 fhc_top-a1,max_delays_ns,19.888
 fhc_top-a1,period_ns,0.888
-fhc_top-a1,power_mw,299.553
-fhc_top-a1,setup_slack_ns,0.023987
+fhc_top-a1,power_mw,299.792
+fhc_top-a1,setup_slack_ns,0.018211
 fhc_top-a1,synth_cells,42625
 fhc_top-a1,timed_endpoints,76162
-fhc_top-a1,wire_length_um,925032
+fhc_top-a1,wire_length_um,922489

@@ -34,22 +34,26 @@ keeps release 1.0's layouts, whose top is at 49.7% utilization, and is built
 from its own commit.
 
 **Release 1.2, in progress.** The main branch carries the area recovery of
-release 1.2 and is not yet released or signed off: the slice's result queue
-cut from eight entries to seven, clock gates in place of the top's hold
-multiplexers, and synthesis at high effort with an area goal
-(`runs/area_recovery_1.rst`, specification section 5.7). The top
-synthesizes to 42,695 cells (release 1.1: 47,331) and the slice to 19,656
-(20,380). Laid out on release 1.1's outlines, the block places 157,589
-cells (168,297). Whole sign-off runs in the working folder give
-`SIGNOFF PASS fhc_slice` (28 checks; setup +46.4 ps, hold +8.5 ps,
-63.20 mW) and `SIGNOFF PASS fhc_top` (29 checks; setup +24.1 ps, hold
-+0.1 ps, 299.55 mW against 303.23 mW) and `SIGNOFF PASS fhc_slice-a1`. The
-A1 top fails on slew at the A1 change's select gate, and flat timing of the
-A0 top fails at FF by 2.5 ps on two request-port bits into the now gated
-ingest register. The outlines derived again from the
-new cell areas, the top's causes of repair and hold cells, and release 1.2
-itself (`make signoff` from a clean checkout, the release bars and DRC
-draws) are still to come. The tables below give release 1.1's figures.
+release 1.2, which is not yet released: `make signoff` from a clean
+checkout, the release bars and the DRC draws have not run on its final
+commit. The slice's result queue is cut from eight entries to seven, clock
+gates replace the top's hold multiplexers, and synthesis runs at high
+effort with an area goal (`runs/area_recovery_1.rst`, specification
+section 5.7). The top synthesizes to 42,695 cells (release 1.1: 47,331) and
+the slice to 19,656 (20,380). The top stands on an outline derived again at
+52%, 790 rows and 473.7 x 215.5 um (2.20:1, 51.8% final); its hold is
+repaired after detailed routing on extracted wires instead of on the global
+routes, and spare clusters no longer stand on a macro
+(`runs/area_recovery_2.rst`). The block places 159,214 cells (168,297).
+Whole sign-off runs with `--record` in the working folder at commit
+`d134d7c` give `SIGNOFF PASS fhc_top` (29 checks; setup +18.4 ps, hold
++11.2 ps, 299.78 mW against 303.23 mW) and `SIGNOFF PASS fhc_top-a1` (30
+checks with frozen; setup +18.2 ps, hold +11.2 ps, hot-handle recovery 95
+cycles against 118), and a clean-checkout run of the slice, whose layout
+is unchanged since, `SIGNOFF PASS fhc_slice` (28; +46.4 ps, +8.5 ps,
+63.20 mW) and `SIGNOFF PASS fhc_slice-a1` (29). Flat timing across the
+hierarchy passes at every corner and mode (FF hold +8.5 ps). The tables
+below give release 1.1's figures.
 
 **RTL freeze.** Release 1.1's RTL is frozen at commit `d57be04`; release 1.2
 changes it in commits `40263e9`, `141cc61` and `87f4ef3`. A1's RTL is the RTL
@@ -99,20 +103,25 @@ are given where they differ from A0's.
 - The top synthesizes to 42,695 cells on the main branch (47,331 in release
   1.1) against its ceiling of 36,000, after three recovery changes; the four
   hash lanes are about 20,000 of them. Listed in `signoff/pending`.
-- The block places 168,297 cells against its estimate of about 122,000;
-  hold repair adds 11,365 of them and setup, slew and load repair 20,443.
-  At the top the request and fill ports' hold buffers follow from their
-  minimum input delay of 0, the hash lanes' clock paths part halfway down
-  the tree, and the permission cache's notice queue stands 400 um from the
-  cache (`runs/fhc_top_outline_3.rst`).
-- Flat timing across the hierarchy holds at FF with 3.4 ps at A0 and 2.4 ps
-  at A1. Its worst path, the north port's `fill_key[42]` into the fill
-  router, reads +7.1 and +6.2 ps in the tops' own runs; the flat check reads
-  the layout flow's parasitics, the sign-off command its own extraction
-  (`runs/release_3.rst`).
-- Three queues are deeper than their latency and rate need (slice result
-  queue, merge nodes, response queue: 7,320 flops), listed in the
-  specification's size section as area-recovery items and not changed.
+- The block places 159,214 cells on the main branch (168,297 in release
+  1.1) against its estimate of about 122,000; hold repair adds 10,718 of
+  them and setup, slew and load repair 18,243. At the top the request and
+  fill ports' 747 and 688 hold buffers follow from their minimum input delay
+  of 0: an early clock branch for the port registers is bounded by the
+  window of 5% of the period that sign-off keeps port registers in, and
+  placement regions that would keep each hash lane together close their
+  boxes to every other unit; neither was taken (`runs/area_recovery_2.rst`).
+- The slice fails the floorplan check's new item `spare ties`: its spare
+  clusters 15 and 19 are parted over SRAMs, 38.3 and 38.5 um from their tie
+  cells (at most 20), so `make fhc_slice-checks` fails. The slice's sign-off
+  run passes its slew check. Moving those clusters off the SRAMs changes the
+  slice's layout and views, and so the top's; not yet done
+  (`runs/area_recovery_2.rst`, section 7).
+- In release 1.1, flat timing across the hierarchy held at FF with 3.4 ps
+  at A0 and 2.4 ps at A1 (`runs/release_3.rst`).
+- The top's merge nodes and response queue keep depths 2 and 8, above
+  what latency alone needs, since less would miss the hot-handle bound or
+  the stated permission-cache rate (specification, section 5.5).
 - Two of the top's twenty control mutants survive (a permission-cache field
   register reloaded on empty stages, a PLRU row cleared at other sets); no
   port shows either (`runs/mutants_top_2.rst`).
