@@ -813,6 +813,12 @@ are placed after global placement so that every logic cell is within 20 um of
 one. At the top the clusters also reach the block's and the SRAMs' pins, where
 repair adds port and hold buffers after the spares. The clusters along the response path carry four-input NAND and NOR gates for
 the first A1 change, a 32-bit zero detect of about 13 gates.
+Each cluster's inputs are tied low by its own tie cell, so every spare must
+stay within 20 um of that cell; at the top a cluster whose centre falls on a
+slice or an SRAM moves beside it before legalization, since one parted over
+slice 0 failed the slew limit on its tie net. The slice sets no such
+keep-out, and two of its clusters stand parted over SRAMs, 38 um from their
+tie cells, which the floorplan check reports (``runs/area_recovery_2.rst``).
 
 A1 is a metal-only respin from the A0 database with two changes, each under 30
 spare gates. The first maps gid 0 to the anonymous gid under root squash, by
