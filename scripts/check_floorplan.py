@@ -260,7 +260,8 @@ def check(design, masters, settings, limits, report, block_chain=None):
         max(layers), signal_top, " ".join(supply_pins), top))
 
     check_scan(design, masters, settings, report, block_chain)
-    check_spares(cells, masters, settings, report)
+    macro_boxes = [box_of(c, masters) for c in macros.values()]
+    check_spares(cells, masters, settings, report, None if legal else macro_boxes)
 
 
 def connectivity(design, masters):
@@ -436,7 +437,7 @@ SPARE_KINDS = [("NAND", r"^NAND\d"), ("NOR", r"^NOR\d"), ("AOI", r"^AOI"), ("AO"
 WIDE_GATES = re.compile(r"^(NAND4|NOR4)")
 
 
-def check_spares(cells, masters, settings, report):
+def check_spares(cells, masters, settings, report, unlegalized_macros=None):
     clusters = {}
     for name, component in cells.items():
         match = re.match(r"spare_(\d+)_(\d+)$", name)
@@ -448,15 +449,23 @@ def check_spares(cells, masters, settings, report):
     reach = float(settings["spare_reach"])
     far = 0
     worst = 0.0
+    on_macros = 0
     logic = {n: c for n, c in cells.items() if not n.startswith("spare_") and c[0] != settings["tap_master"]}
     for component in logic.values():
         box = box_of(component, masters)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        # Before legalization, a cell that global placement left on a macro
+        # has no place yet: legalization moves it to the macro's edge. It is
+        # counted once the cells sit on rows.
+        if unlegalized_macros and any(b[0] < x < b[2] and b[1] < y < b[3] for b in unlegalized_macros):
+            on_macros += 1
+            continue
         nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centers.values()), default=math.inf)
         worst = max(worst, nearest)
         far += nearest > reach
-    report.result("spares", far == 0 and clusters, "%d clusters, farthest logic cell %.1f um (most %.0f)" % (
-        len(centers), worst, reach))
+    report.result("spares", far == 0 and clusters, "%d clusters, farthest logic cell %.1f um (most %.0f)%s" % (
+        len(centers), worst, reach,
+        ", %d cells on macros not counted (not legalized)" % on_macros if unlegalized_macros is not None else ""))
 
     # Each cluster's inputs are tied by its own tie cell, so a cluster that
     # legalization parted leaves long tie nets: every spare within reach of
