@@ -64,7 +64,6 @@ foreach key [lsort -dictionary [dict keys $members]] {
 # every signal pin of the block and of its SRAMs, since the port and hold
 # buffers that repair adds later stand there.
 set points [lmap inst $logic { center_of $inst }]
-set logic_points [llength $points]
 if {$spare_port_points} {
     set core [$block getCoreArea]
     foreach bterm [$block getBTerms] {
@@ -98,6 +97,11 @@ proc out_of_reach {points clusters reach} {
         if {!$near} { lappend far $point }
     }
     return $far
+}
+
+while {[llength [set far [out_of_reach $points $clusters $reach]]] > 0} {
+    lassign [lindex $far 0] x y
+    lappend clusters [list $x $y 0]
 }
 
 # Global placement can leave logic over a macro before legalization, so a
@@ -149,20 +153,6 @@ set clusters [lmap cluster $clusters {
     if {$nx != $cx || $ny != $cy} { incr moved_clusters }
     list $nx $ny $wide
 }]
-
-# More clusters where a point is still out of reach of the moved centres.
-# Logic that global placement left on such a macro is not looked for:
-# legalization moves it to the macro's edge, where the moved clusters stand.
-# Pins of the block and of its SRAMs are all kept.
-set index 0
-set points [lmap point $points {
-    if {[incr index] <= $logic_points && [on_macro {*}$point] ne ""} { continue }
-    set point
-}]
-while {[llength [set far [out_of_reach $points $clusters $reach]]] > 0} {
-    lassign [lindex $far 0] x y
-    lappend clusters [list $x $y 0]
-}
 puts "spares: $moved_clusters cluster centres moved off macros"
 
 # ----------------------------------------------------------------------------

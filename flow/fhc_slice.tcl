@@ -102,10 +102,6 @@ set spare_area_share     0.02
 set spare_reach          20.0
 # The slice's port buffers stand within reach of the cells' clusters.
 set spare_port_points    0
-# A cluster whose centre falls on an SRAM moves beside it. Without this,
-# legalization parted two clusters that global placement left over the
-# middle SRAM columns to both sides, 38 um from their tie cells.
-set spare_macro_keepout  {fakeram_*}
 set spare_kit {
     NAND2x1_ASAP7_75t_R  NAND3x1_ASAP7_75t_R  NAND4xp75_ASAP7_75t_R
     NOR2x1_ASAP7_75t_R   NOR3x1_ASAP7_75t_R   NOR4xp75_ASAP7_75t_R

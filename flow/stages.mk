@@ -225,9 +225,8 @@ doc_images: doc/images/fhc_slice_placed.png doc/images/fhc_top_placed.png \
             doc/images/fhc_slice_final.png doc/images/fhc_top_final.png
 
 # The check must reject its bad case, the chain of 255 flops, a spare
-# cluster of two kinds, a spare 40 um from its tie cell and, though the case
-# is not legalized, a logic cell off the macro 95 um from the cluster among
-# its faults.
+# cluster of two kinds, a spare 40 um from its tie cell and a spare on no
+# tie cell among its faults.
 check_floorplan_case:
 	@mkdir -p $(BUILD)
 	! $(PYTHON) scripts/check_floorplan.py --level fhc_slice --def tests/cases/check_floorplan_bad.def \
@@ -235,7 +234,7 @@ check_floorplan_case:
 	@cat $(BUILD)/check_floorplan_case.rpt
 	grep -q "^scan chains .*FAIL.*holds 255 flops" $(BUILD)/check_floorplan_case.rpt
 	grep -q "^spare mix .*FAIL.*spare_0 lacks AOI/AO/XOR/inverter/scan flop" $(BUILD)/check_floorplan_case.rpt
-	grep -q "^spare ties .*FAIL.*spare_0 reaches" $(BUILD)/check_floorplan_case.rpt
-	grep -q "^spares .*FAIL.*farthest logic cell 95.4 um.*0 cells on macros not counted" $(BUILD)/check_floorplan_case.rpt
+	grep -q "^spare ties .*FAIL.*spare_0_0 reaches 40" $(BUILD)/check_floorplan_case.rpt
+	grep -q "^spare ties .*FAIL.*spare_0_1 has no tie cell" $(BUILD)/check_floorplan_case.rpt
 
 FORCE:

@@ -260,8 +260,7 @@ def check(design, masters, settings, limits, report, block_chain=None):
         max(layers), signal_top, " ".join(supply_pins), top))
 
     check_scan(design, masters, settings, report, block_chain)
-    macro_boxes = [box_of(c, masters) for c in macros.values()]
-    check_spares(cells, masters, settings, report, None if legal else macro_boxes)
+    check_spares(cells, masters, settings, report, design["nets"])
 
 
 def connectivity(design, masters):
@@ -437,7 +436,7 @@ SPARE_KINDS = [("NAND", r"^NAND\d"), ("NOR", r"^NOR\d"), ("AOI", r"^AOI"), ("AO"
 WIDE_GATES = re.compile(r"^(NAND4|NOR4)")
 
 
-def check_spares(cells, masters, settings, report, unlegalized_macros=None):
+def check_spares(cells, masters, settings, report, nets):
     clusters = {}
     for name, component in cells.items():
         match = re.match(r"spare_(\d+)_(\d+)$", name)
@@ -449,46 +448,44 @@ def check_spares(cells, masters, settings, report, unlegalized_macros=None):
     reach = float(settings["spare_reach"])
     far = 0
     worst = 0.0
-    on_macros = 0
     logic = {n: c for n, c in cells.items() if not n.startswith("spare_") and c[0] != settings["tap_master"]}
     for component in logic.values():
         box = box_of(component, masters)
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        # Before legalization, a cell that global placement left on a macro
-        # has no place yet: legalization moves it to the macro's edge. It is
-        # counted once the cells sit on rows.
-        if unlegalized_macros and any(b[0] < x < b[2] and b[1] < y < b[3] for b in unlegalized_macros):
-            on_macros += 1
-            continue
         nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centers.values()), default=math.inf)
         worst = max(worst, nearest)
         far += nearest > reach
-    report.result("spares", far == 0 and clusters, "%d clusters, farthest logic cell %.1f um (most %.0f)%s" % (
-        len(centers), worst, reach,
-        ", %d cells on macros not counted (not legalized)" % on_macros if unlegalized_macros is not None else ""))
+    report.result("spares", far == 0 and clusters, "%d clusters, farthest logic cell %.1f um (most %.0f)" % (
+        len(centers), worst, reach))
 
-    # Each cluster's inputs are tied by its own tie cell, so a cluster that
-    # legalization parted leaves long tie nets: every spare within reach of
-    # its cluster's tie cell.
-    ties = {}
-    for name, component in cells.items():
-        match = re.match(r"spare_(\d+)_tie$", name)
-        if match:
-            box = box_of(component, masters)
-            ties[match.group(1)] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    # Each spare's inputs are tied by a tie cell of its cluster, so a cluster
+    # that legalization parted leaves long tie nets: every spare within reach
+    # of the tie cell on its inputs. The tie is found through the nets; a
+    # parted cluster may have a second tie cell (spare_N_tie_K).
+    tie_of = {}
+    for net, pins in nets.items():
+        tie_names = [inst for inst, _ in pins if re.match(r"spare_\d+_tie(_\d+)?$", inst)]
+        if len(tie_names) != 1:
+            continue
+        for inst, _ in pins:
+            if inst != tie_names[0]:
+                tie_of[inst] = tie_names[0]
     parted = []
     spread = 0.0
-    for key, bs in sorted(boxes.items(), key=lambda item: int(item[0])):
-        if key not in ties:
-            parted.append("spare_%s has no tie cell" % key)
-            continue
-        tx, ty = ties[key]
-        distance = max(math.hypot((b[0] + b[2]) / 2 - tx, (b[1] + b[3]) / 2 - ty) for b in bs)
-        spread = max(spread, distance)
-        if distance > reach:
-            parted.append("spare_%s reaches %.1f um" % (key, distance))
+    for key, members in sorted(clusters.items(), key=lambda item: int(item[0])):
+        names = [n for n in cells if re.match(r"spare_%s_\d+$" % key, n)]
+        for name in sorted(names):
+            tie = tie_of.get(name)
+            if tie is None or tie not in cells or not re.match(r"spare_%s_tie(_\d+)?$" % key, tie):
+                parted.append("%s has no tie cell of its cluster" % name)
+                continue
+            b, t = box_of(cells[name], masters), box_of(cells[tie], masters)
+            distance = math.hypot((b[0] + b[2]) / 2 - (t[0] + t[2]) / 2, (b[1] + b[3]) / 2 - (t[1] + t[3]) / 2)
+            spread = max(spread, distance)
+            if distance > reach:
+                parted.append("%s reaches %.1f um" % (name, distance))
     report.result("spare ties", not parted and clusters,
-                  "farthest spare %.1f um from its cluster's tie cell (most %.0f) %s" % (
+                  "farthest spare %.1f um from its tie cell (most %.0f) %s" % (
                       spread, reach, " ".join(parted[:3])))
 
     # Share of the cell area, about 2% by the requirements: 1.5% to 3% passes.

@@ -294,7 +294,7 @@ SPECIALNETS 1 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
       + ROUTED M6 288 + SHAPE STRIPE ( 1080 84000 ) ( 106056 84000 ) ;
 END SPECIALNETS
-NETS 261 ;
+NETS 262 ;
     - clk ( PIN clk ) ( chain_first CLK )
       ( long_0 CLK ) ( long_1 CLK ) ( long_2 CLK ) ( long_3 CLK ) ( long_4 CLK ) ( long_5 CLK ) ( long_6 CLK ) ( long_7 CLK ) ( long_8 CLK ) ( long_9 CLK ) ( long_10 CLK ) ( long_11 CLK ) ( long_12 CLK ) ( long_13 CLK ) ( long_14 CLK ) ( long_15 CLK ) ( long_16 CLK ) ( long_17 CLK ) ( long_18 CLK ) ( long_19 CLK ) ( long_20 CLK ) ( long_21 CLK ) ( long_22 CLK ) ( long_23 CLK ) ( long_24 CLK ) ( long_25 CLK ) ( long_26 CLK ) ( long_27 CLK ) ( long_28 CLK ) ( long_29 CLK ) ( long_30 CLK ) ( long_31 CLK ) ( long_32 CLK ) ( long_33 CLK ) ( long_34 CLK ) ( long_35 CLK ) ( long_36 CLK ) ( long_37 CLK ) ( long_38 CLK ) ( long_39 CLK ) ( long_40 CLK ) ( long_41 CLK ) ( long_42 CLK ) ( long_43 CLK ) ( long_44 CLK ) ( long_45 CLK ) ( long_46 CLK ) ( long_47 CLK ) ( long_48 CLK ) ( long_49 CLK ) ( long_50 CLK ) ( long_51 CLK ) ( long_52 CLK ) ( long_53 CLK ) ( long_54 CLK ) ( long_55 CLK ) ( long_56 CLK ) ( long_57 CLK ) ( long_58 CLK ) ( long_59 CLK ) ( long_60 CLK ) ( long_61 CLK ) ( long_62 CLK ) ( long_63 CLK ) ( long_64 CLK ) ( long_65 CLK ) ( long_66 CLK ) ( long_67 CLK ) ( long_68 CLK ) ( long_69 CLK ) ( long_70 CLK ) ( long_71 CLK ) ( long_72 CLK ) ( long_73 CLK ) ( long_74 CLK ) ( long_75 CLK ) ( long_76 CLK ) ( long_77 CLK ) ( long_78 CLK ) ( long_79 CLK ) ( long_80 CLK ) ( long_81 CLK ) ( long_82 CLK ) ( long_83 CLK ) ( long_84 CLK ) ( long_85 CLK ) ( long_86 CLK ) ( long_87 CLK ) ( long_88 CLK ) ( long_89 CLK ) ( long_90 CLK ) ( long_91 CLK ) ( long_92 CLK ) ( long_93 CLK ) ( long_94 CLK ) ( long_95 CLK ) ( long_96 CLK ) ( long_97 CLK ) ( long_98 CLK ) ( long_99 CLK ) ( long_100 CLK ) ( long_101 CLK ) ( long_102 CLK ) ( long_103 CLK ) ( long_104 CLK ) ( long_105 CLK ) ( long_106 CLK ) ( long_107 CLK ) ( long_108 CLK ) ( long_109 CLK ) ( long_110 CLK ) ( long_111 CLK ) ( long_112 CLK ) ( long_113 CLK ) ( long_114 CLK ) ( long_115 CLK ) ( long_116 CLK ) ( long_117 CLK ) ( long_118 CLK ) ( long_119 CLK ) ( long_120 CLK ) ( long_121 CLK ) ( long_122 CLK ) ( long_123 CLK ) ( long_124 CLK ) ( long_125 CLK ) ( long_126 CLK ) ( long_127 CLK ) ( long_128 CLK ) ( long_129 CLK ) ( long_130 CLK ) ( long_131 CLK ) ( long_132 CLK ) ( long_133 CLK ) ( long_134 CLK ) ( long_135 CLK ) ( long_136 CLK ) ( long_137 CLK ) ( long_138 CLK ) ( long_139 CLK ) ( long_140 CLK ) ( long_141 CLK ) ( long_142 CLK ) ( long_143 CLK ) ( long_144 CLK ) ( long_145 CLK ) ( long_146 CLK ) ( long_147 CLK ) ( long_148 CLK ) ( long_149 CLK ) ( long_150 CLK ) ( long_151 CLK ) ( long_152 CLK ) ( long_153 CLK ) ( long_154 CLK ) ( long_155 CLK ) ( long_156 CLK ) ( long_157 CLK ) ( long_158 CLK ) ( long_159 CLK ) ( long_160 CLK ) ( long_161 CLK ) ( long_162 CLK ) ( long_163 CLK ) ( long_164 CLK ) ( long_165 CLK ) ( long_166 CLK ) ( long_167 CLK ) ( long_168 CLK ) ( long_169 CLK ) ( long_170 CLK ) ( long_171 CLK ) ( long_172 CLK ) ( long_173 CLK ) ( long_174 CLK ) ( long_175 CLK ) ( long_176 CLK ) ( long_177 CLK ) ( long_178 CLK ) ( long_179 CLK ) ( long_180 CLK ) ( long_181 CLK ) ( long_182 CLK ) ( long_183 CLK ) ( long_184 CLK ) ( long_185 CLK ) ( long_186 CLK ) ( long_187 CLK ) ( long_188 CLK ) ( long_189 CLK ) ( long_190 CLK ) ( long_191 CLK ) ( long_192 CLK ) ( long_193 CLK ) ( long_194 CLK ) ( long_195 CLK ) ( long_196 CLK ) ( long_197 CLK ) ( long_198 CLK ) ( long_199 CLK ) ( long_200 CLK ) ( long_201 CLK ) ( long_202 CLK ) ( long_203 CLK ) ( long_204 CLK ) ( long_205 CLK ) ( long_206 CLK ) ( long_207 CLK ) ( long_208 CLK ) ( long_209 CLK ) ( long_210 CLK ) ( long_211 CLK ) ( long_212 CLK ) ( long_213 CLK ) ( long_214 CLK ) ( long_215 CLK ) ( long_216 CLK ) ( long_217 CLK ) ( long_218 CLK ) ( long_219 CLK ) ( long_220 CLK ) ( long_221 CLK ) ( long_222 CLK ) ( long_223 CLK ) ( long_224 CLK ) ( long_225 CLK ) ( long_226 CLK ) ( long_227 CLK ) ( long_228 CLK ) ( long_229 CLK ) ( long_230 CLK ) ( long_231 CLK ) ( long_232 CLK ) ( long_233 CLK ) ( long_234 CLK ) ( long_235 CLK ) ( long_236 CLK ) ( long_237 CLK ) ( long_238 CLK ) ( long_239 CLK ) ( long_240 CLK ) ( long_241 CLK ) ( long_242 CLK ) ( long_243 CLK ) ( long_244 CLK ) ( long_245 CLK ) ( long_246 CLK ) ( long_247 CLK ) ( long_248 CLK ) ( long_249 CLK ) ( long_250 CLK ) ( long_251 CLK ) ( long_252 CLK ) ( long_253 CLK ) ( long_254 CLK ) ;
     - scan_in[1] ( PIN scan_in[1] ) ( long_0 SI ) ;
@@ -557,5 +557,6 @@ NETS 261 ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_first SI ) ;
     - link ( chain_first QN ) ( chain_last SI ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( chain_last QN ) ;
+    - spare_0_low ( spare_0_tie L ) ( spare_0_0 A ) ( spare_0_0 B ) ;
 END NETS
 END DESIGN
