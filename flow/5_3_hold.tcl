@@ -29,7 +29,7 @@ global_route -start_incremental
 set start_hold [sta::worst_slack -min -scene fast]
 if {$start_hold < $route_hold_margin} {
     keep_held_trees $held_ports 1
-    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent {*}$routed_hold_repair_options
     keep_held_trees $held_ports 0
     detailed_placement
     check_placement -verbose

@@ -190,8 +190,12 @@ set early_clock_gates    {}
 set cts_setup_margin     5.0
 set hold_margin          6.0
 set hold_buffer_percent  10
-# Hold margin of the repair on the routed, extracted layout
-set route_hold_margin    6.0
+# Hold margin of the repair on the routed, extracted layout. That repair
+# mends only the ends short of the margin. At a margin of 6 ps, sign-off's
+# hold at FF read up to 5.8 ps below the flow's, and at 10 ps flat timing
+# of the block read the request port's paths 9.6 ps below it, so the
+# margin is 13 ps.
+set route_hold_margin    13.0
 # No hold repair on the global routes: their estimate of the long clock
 # nets gave the tree 45 ps of skew at FF where the routed layout has 35 and
 # the placement estimate 24, and the repair there added up to 3,000 hold

@@ -14,6 +14,13 @@ file mkdir $reports_dir
 
 set_thread_count $::env(THREADS)
 
+# Options that the layout tool takes in its repairs beyond OpenROAD's, from
+# a file of the tool's own settings where the make include names one.
+set routed_hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+    source $::env(LAYOUT_OPTIONS)
+}
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------

@@ -15,7 +15,7 @@ SDC_fhc_top   ?= constraints/fhc_top.func.sdc
 SHIFT_SDC_fhc_slice ?= constraints/fhc_slice.shift.sdc
 SHIFT_SDC_fhc_top   ?= constraints/fhc_top.shift.sdc
 
-FLOW_COMMON := flow/platform.tcl flow/checks.tcl flow/supplies.tcl
+FLOW_COMMON := flow/platform.tcl flow/checks.tcl flow/supplies.tcl $(LAYOUT_OPTIONS)
 
 # A stage reruns when the content of its inputs changes, never on a new date
 # alone: its database depends on a stamp that is rewritten only then.
