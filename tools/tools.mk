@@ -15,6 +15,10 @@ export PLATFORM_DIR
 LAYOUT_HOOK_fhc_slice :=
 LAYOUT_HOOK_fhc_top   := tools/fhc_top_layout.tcl
 
+# Options of the layout tool's own that every stage's repairs take
+LAYOUT_OPTIONS := tools/layout_options.tcl
+export LAYOUT_OPTIONS
+
 # $(call run_synth,LEVEL,FILELIST,SDC,OUTDIR,BLOCKS,LOG)
 run_synth = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(6) 2>&1
 
