@@ -814,11 +814,14 @@ one. At the top the clusters also reach the block's and the SRAMs' pins, where
 repair adds port and hold buffers after the spares. The clusters along the response path carry four-input NAND and NOR gates for
 the first A1 change, a 32-bit zero detect of about 13 gates.
 Each cluster's inputs are tied low by its own tie cell, so every spare must
-stay within 20 um of that cell; at the top a cluster whose centre falls on a
-slice or an SRAM moves beside it before legalization, since one parted over
-slice 0 failed the slew limit on its tie net. The slice sets no such
-keep-out, and two of its clusters stand parted over SRAMs, 38 um from their
-tie cells, which the floorplan check reports (``runs/area_recovery_2.rst``).
+stay within 20 um of the tie cell on its inputs; at the top a cluster whose
+centre falls on a slice or an SRAM moves beside it before legalization, since
+one parted over slice 0 failed the slew limit on its tie net. The slice sets
+no such keep-out: moving its clusters perturbed its placement enough to give
+its clock tree one more level. Instead, after legalization, the spares that
+stand out of reach of their cluster's tie cell get a tie cell of their own
+amid them (``spare_N_tie_K``), placed with every other cell held; in the
+slice, clusters 15 and 19 get one each (``runs/area_recovery_3.rst``).
 
 A1 is a metal-only respin from the A0 database with two changes, each under 30
 spare gates. The first maps gid 0 to the anonymous gid under root squash, by

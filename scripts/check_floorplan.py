@@ -463,6 +463,8 @@ def check_spares(cells, masters, settings, report, nets):
     # of the tie cell on its inputs. The tie is found through the nets; a
     # parted cluster may have a second tie cell (spare_N_tie_K).
     tie_of = {}
+    on_nets = {inst for pins in nets.values() for inst, _ in pins}
+    in_use = 0
     for net, pins in nets.items():
         tie_names = [inst for inst, _ in pins if re.match(r"spare_\d+_tie(_\d+)?$", inst)]
         if len(tie_names) != 1:
@@ -476,6 +478,10 @@ def check_spares(cells, masters, settings, report, nets):
         names = [n for n in cells if re.match(r"spare_%s_\d+$" % key, n)]
         for name in sorted(names):
             tie = tie_of.get(name)
+            if tie is None and name in on_nets:
+                # A spare that a metal change has taken, on nets of its own
+                in_use += 1
+                continue
             if tie is None or tie not in cells or not re.match(r"spare_%s_tie(_\d+)?$" % key, tie):
                 parted.append("%s has no tie cell of its cluster" % name)
                 continue
@@ -485,8 +491,8 @@ def check_spares(cells, masters, settings, report, nets):
             if distance > reach:
                 parted.append("%s reaches %.1f um" % (name, distance))
     report.result("spare ties", not parted and clusters,
-                  "farthest spare %.1f um from its tie cell (most %.0f) %s" % (
-                      spread, reach, " ".join(parted[:3])))
+                  "farthest spare %.1f um from its tie cell (most %.0f)%s %s" % (
+                      spread, reach, ", %d in use by a change" % in_use if in_use else "", " ".join(parted[:3])))
 
     # Share of the cell area, about 2% by the requirements: 1.5% to 3% passes.
     area = lambda component: masters[component[0]]["size"][0] * masters[component[0]]["size"][1]
