@@ -196,11 +196,12 @@ planned size of 18,000 is corrected accordingly: the lanes' state and handle
 buffers alone hold 5,400 flops. The slice lies well within its ceiling of 52,000 cells. The top exceeds its
 ceiling of 36,000 cells and stays within the 1.5 times that the sign-off size
 check allows a synthesized netlist. Three recovery changes of release 1.2
-(section 5.7) bring the top from 47,331 to 42,695 synthesized cells, so its
-planned size is corrected to about 43,000. What remains above the ceiling is
+(section 5.7) bring the top from 47,331 to 42,695 synthesized cells, and
+42,609 against the release's slice views, so its planned size is corrected
+to about 43,000. What remains above the ceiling is
 mostly the four hash lanes (about 20,000 cells with their 8,244 registers of
-handle buffer, state and result slots, which the lookup rate needs). The whole block synthesizes to 128,885
-cells. Its estimate of about 122,000 is of placed cells, which section 5.4
+handle buffer, state and result slots, which the lookup rate needs). The whole block synthesizes to 121,233
+cells (release 1.1: 128,851). Its estimate of about 122,000 is of placed cells, which section 5.4
 compares with the final layouts.
 
 5.2 Throughput and latency
@@ -245,60 +246,60 @@ table.
 =============== ========= ============ ======== ======= ============ ============
 Level           Instances Synthesized  Placed   Taps    Placed, all  Release 1.1
 =============== ========= ============ ======== ======= ============ ============
-``fhc_slice``   4         19,656       24,743   2,492   98,972       101,852
-``fhc_top``     1         42,695       60,242   2,969   60,242       66,445
-Block                     121,319               12,937  159,214      168,297
+``fhc_slice``   4         19,656       24,735   2,492   98,940       101,852
+``fhc_top``     1         42,609       58,898   2,969   58,898       66,445
+Block                     121,233               12,937  157,838      168,297
 =============== ========= ============ ======== ======= ============ ============
 
-Release 1.2's block places 159,214 cells, 130% of the estimate of 122,000
+Release 1.2's block places 157,838 cells, 129% of the estimate of 122,000
 (release 1.1: 168,297, 138%). Synthesis alone is now 0.6% under the
-estimate, and layout adds 37,895 cells, of which hold repair adds 10,718 and
-setup, slew and load repair 18,243. The figures are those of the layouts of
-``runs/area_recovery_2.rst``. The origin of each level's placed cells is
+estimate, and layout adds 36,605 cells, of which hold repair adds 9,865 and
+setup, slew and load repair 18,039. The figures are those of the layouts of
+``runs/area_recovery_3.rst``, section 5. The origin of each level's placed cells is
 given in the following table. Repair names its cells by kind, and the cells
 kept from synthesis keep their names.
 
 =============================== ========= ========= ========= =========
 Origin                          Slice 1.1 Slice     Top 1.1   Top
 =============================== ========= ========= ========= =========
-Synthesis                       19,960    19,402    45,565    41,887
-Hold repair                     1,382     1,490     5,837     4,758
-Setup, slew and load repair     2,336     2,078     11,099    9,931
-Port buffers                    716       707       1,082     1,152
-Clock tree                      488       506       1,276     952
-Spares                          567       547       1,572     1,542
+Synthesis                       19,960    19,351    45,565    41,740
+Hold repair                     1,382     1,494     5,837     3,889
+Setup, slew and load repair     2,336     2,115     11,099    9,579
+Port buffers                    716       707       1,082     1,147
+Clock tree                      488       506       1,276     975
+Spares                          567       549       1,572     1,548
 Tie cells                       14        13        14        20
-Total                           25,463    24,743    66,445    60,242
+Total                           25,463    24,735    66,445    58,898
 =============================== ========= ========= ========= =========
 
 The top's repair cells and hold buffers are classed by the nets and units
 that they sit on, each inserted cell traced through buffers and inverters to
 its original driver and real loads (``scripts/repair_cells.py``). The largest
 classes of release 1.1's top (before) and of release 1.2's (after) are listed
-in the following table; ``runs/area_recovery_2.rst`` gives every class.
+in the following table; ``runs/area_recovery_3.rst`` gives every class.
 
 =================================== ====== ====== ======
 Class                               Before After  Change
 =================================== ====== ====== ======
-Within the permission cache         2,162  385    -1,777
-Fill update bus to the slices       1,179  1,369  +190
-Scan enable                         1,019  1,025  +6
-High fan-out within one unit        933    825    -108
-Request ingest to the lanes         753    808    +55
-Dispatch launch to the slice queues 660    780    +120
-Within the hash lanes               605    704    +99
-Strip bus from slice 2              212    624    +412
-Within the result merge             290    25     -265
-Reset                               263    80     -183
-Repair cells, all                   12,181 11,083 -1,098
-Hold buffers, scan shift            3,192  2,589  -603
-Hold buffers, functional            2,645  2,169  -476
+Within the permission cache         2,162  402    -1,760
+Fill update bus to the slices       1,179  1,184  +5
+Scan enable                         1,019  945    -74
+High fan-out within one unit        933    944    +11
+Request ingest to the lanes         753    872    +119
+Dispatch launch to the slice queues 660    848    +188
+Within the hash lanes               605    780    +175
+Strip bus from slice 2              212    561    +349
+Within the result merge             290    13     -277
+Reset                               263    61     -202
+Repair cells, all                   12,181 10,726 -1,455
+Hold buffers, scan shift            3,192  1,933  -1,259
+Hold buffers, functional            2,645  1,956  -689
 =================================== ====== ====== ======
 
 The permission cache's own class fell most: its notice-queue keys, key rows
 and stage registers load through clock gates, and the miss notice queue now
 stands beside the cache (x = 90 to 98 um) instead of 400 um from it. Most
-functional hold buffers sit behind the request and fill ports (747 and 688),
+functional hold buffers sit behind the request and fill ports (473 and 687),
 whose minimum input delay of 0 meets registers clocked with the tree's
 insertion. Clocking those registers from an early branch was tried and not
 taken: the window that sign-off keeps port registers in around the mean
@@ -310,7 +311,10 @@ a lane together close their boxes to every other unit, and were not taken
 (``runs/area_recovery_2.rst``). The top repairs hold before the tree's
 routes exist and, on extracted wires, after detailed routing, and no longer
 on the global routes, whose estimate of the clock nets' delay added hold
-buffers that the routed layout did not need.
+buffers that the routed layout did not need. The repair after routing mends
+only the ends short of its margin of 13 ps: by default the layout tool also
+padded ends that met the margin, 3,143 buffers at a margin of 6 ps against
+772 now (``runs/area_recovery_3.rst``, section 4).
 
 5.5 Registers and queues
 ------------------------
@@ -435,16 +439,16 @@ those of releases 1.0 and 1.1.
 =================== ============= ============= ============= ============= ============= ============= =============
 Class               Slice, before Slice 1.1     Slice 1.2     Top, before   Top, 1.0      Top 1.1       Top 1.2
 =================== ============= ============= ============= ============= ============= ============= =============
-Scan shift          2,386         813           878           10,238        2,435         3,192         2,589
-SRAM                67            140           233           192           179           18            1
+Scan shift          2,386         813           883           10,238        2,435         3,192         1,933
+SRAM                67            140           237           192           179           18            11
 Slice pin                                                     0             0             0             0
-Functional          410           429           379           1,708         2,236         2,627         2,168
-Total               2,863         1,382         1,490         12,138        4,850         5,837         4,758
-Area (um2)          218.1         116.8         127.0         1,002.0       406.5         482.2         384.7
-Buffers per flop    0.42          0.20          0.23          0.68          0.27          0.33          0.27
+Functional          410           429           374           1,708         2,236         2,627         1,945
+Total               2,863         1,382         1,494         12,138        4,850         5,837         3,889
+Area (um2)          218.1         116.8         128.2         1,002.0       406.5         482.2         312.0
+Buffers per flop    0.42          0.20          0.23          0.68          0.27          0.33          0.22
 =================== ============= ============= ============= ============= ============= ============= =============
 
-Release 1.2's figures are those of the layouts of ``runs/area_recovery_2.rst``.
+Release 1.2's figures are those of the layouts of ``runs/area_recovery_3.rst``.
 
 Every chain link runs from a flop's QN straight to the next flop's SI with no
 logic, so its data path is the clock-to-QN alone, 36 to 47 ps at FF. Neither
@@ -497,9 +501,12 @@ Release 1.1                                20,380       47,331
 Result queue of seven entries              19,998       47,359
 Clock gates instead of hold multiplexers   19,998       44,912
 High effort with an area goal              19,656       42,695
+Same, against the release's slice views    19,656       42,609
 ========================================== ============ ============
 
-The top stays above its ceiling of 36,000 cells. Of its 42,695 cells the
+The top is synthesized against the routed slice's timing views, so a new
+slice layout changes its netlist a little: the release's views give 42,609
+cells. The top stays above its ceiling of 36,000 cells. Of its 42,609 cells the
 four hash lanes hold about 20,000, with 8,244 registers of handle buffer,
 SipHash state and result slots that the lookup rate needs (section 5.2), and
 17,944 registers in all leave about 24,700 cells of logic for the whole top.
@@ -517,34 +524,35 @@ Kind                    Slice    Slice    Top      Top      Slice    Slice    To
                         before   after    before   after    before   after    before   after
 ======================= ======== ======== ======== ======== ======== ======== ======== ========
 Flops                   6,811    6,584    17,944   17,944   6,811    6,584    17,944   17,944
-Hold multiplexers       1,026    1,028    2,678    876      1,019    1,021    1,719    679
-Inverters on QN         2,603    2,375    4,660    3,697    2,340    2,176    4,050    3,086
+Hold multiplexers       1,026    1,028    2,678    879      1,019    1,023    1,719    743
+Inverters on QN         2,603    2,375    4,660    3,681    2,340    2,168    4,050    3,010
 Clock gates             24       23       77       106      24       23       77       106
-Other logic             9,916    9,646    21,972   20,072   9,780    9,611    21,789   20,092
-Clock tree                                                  488      506      1,276    952
-Setup and limit repair                                      2,336    2,078    11,099   9,931
-Hold buffers                                                1,382    1,490    5,837    4,758
-Port buffers                                                716      707      1,082    1,152
-Spares                                                      567      547      1,572    1,542
-Total                   20,380   19,656   47,331   42,695   25,463   24,743   66,445   60,242
+Other logic             9,916    9,646    21,972   19,999   9,780    9,566    21,789   19,957
+Clock tree                                                  488      506      1,276    975
+Setup and limit repair                                      2,336    2,115    11,099   9,579
+Hold buffers                                                1,382    1,494    5,837    3,889
+Port buffers                                                716      707      1,082    1,147
+Spares                                                      567      549      1,572    1,548
+Total                   20,380   19,656   47,331   42,609   25,463   24,735   66,445   58,898
 ======================= ======== ======== ======== ======== ======== ======== ======== ========
 
 Other logic includes the tie cells. The final columns "after" are release
-1.2's layouts (``runs/area_recovery_2.rst``): the slice on its outline of release
+1.2's layouts (``runs/area_recovery_3.rst``, section 5): the slice on its outline of release
 1.1, which stays (section 6.1), and the top on its outline of 790 rows
 (section 6.3), with hold repaired after detailed routing instead of on the
-global routes (section 5.4). With four slices the block places 159,214 cells
-against 168,297 before and the estimate of about 122,000. On release 1.1's
-outline the same top netlist placed 58,617 cells with 3,177 hold buffers
-(``runs/area_recovery_1.rst``); the smaller core and the repair on extracted
-wires, which also closes flat timing at FF, cost 1,625 cells.
+global routes, and there only at the ends short of its margin (section 5.4).
+With four slices the block places 157,838 cells against 168,297 before and
+the estimate of about 122,000. On release 1.1's
+outline the netlist of 42,695 cells placed 58,617 cells with 3,177 hold
+buffers (``runs/area_recovery_1.rst``) and failed flat timing at FF; on the
+smaller core, with hold repaired on extracted wires at the ends short of
+the margin, the release's netlist places 58,898 with 3,889 and passes it.
 
 Power is taken from each level's sign-off run, with the activity of the
 testbench's workload run that the run's activity step simulates, the SRAMs'
 power as their models state, and each slice counted at its own run's figure
 in the top. The power of release 1.1 (before) and of release 1.2's
-sign-off runs (after: the slice's of ``area_recovery_1``, whose layout
-stays, and the top's of ``area_recovery_2``) is split by kind in the following table
+sign-off runs (after: the release run of ``runs/release_4.rst``) is split by kind in the following table
 (``make power-split-LEVEL``). The SRAM figures rest on the SRAMs'
 typical-only models and are estimates.
 
@@ -552,39 +560,39 @@ typical-only models and are estimates.
 Kind, mW                          Slice    Slice    Top      Top
                                   before   after    before   after
 ================================= ======== ======== ======== ========
-Clock tree buffers and gates      1.65     1.65     5.48     4.37
+Clock tree buffers and gates      1.65     1.65     5.48     4.45
 Registers                         3.50     3.49     11.94    10.39
 SRAMs                             57.32    57.32    24.66    24.66
 Slices                                              252.92   252.81
-Logic                             0.40     0.41     5.13     4.57
-Repair, hold and port buffers     0.37     0.34     3.11     2.99
-Total                             63.23    63.20    303.23   299.78
+Logic                             0.40     0.41     5.13     4.61
+Repair, hold and port buffers     0.37     0.34     3.11     3.08
+Total                             63.23    63.20    303.23   299.99
 ================================= ======== ======== ======== ========
 
-The top's own power, slices apart, falls from 50.31 to 46.97 mW (7%), mostly
+The top's own power, slices apart, falls from 50.31 to 47.18 mW (6%), mostly
 in its registers and clock tree, whose gated groups no longer load every
 cycle. The slice's power is set by its SRAMs and barely changes.
 
 Release 1.1 (before) and release 1.2 (after) side by side, from the size
-reports and sign-off runs named above and in ``runs/area_recovery_2.rst``:
+reports and sign-off runs named above and in ``runs/area_recovery_3.rst``:
 
 ================================= ================= ================= ================= =================
 Figure                            Slice, before     Slice, after      Top, before       Top, after
 ================================= ================= ================= ================= =================
-Synthesized cells                 20,380            19,656            47,331            42,695
-Placed cells                      25,463            24,743            66,445            60,242
-Setup, slew and load repair       2,336             2,078             11,099            9,931
-Repair cells by class, all                                            12,181            11,083
-Hold buffers                      1,382             1,490             5,837             4,758
+Synthesized cells                 20,380            19,656            47,331            42,609
+Placed cells                      25,463            24,735            66,445            58,898
+Setup, slew and load repair       2,336             2,115             11,099            9,579
+Repair cells by class, all                                            12,181            10,726
+Hold buffers                      1,382             1,494             5,837             3,889
 Die (um)                          107.1 x 170.1     107.1 x 170.1     473.7 x 217.6     473.7 x 215.5
 Die area (um2)                    18,224            18,224            103,096           102,072
 Aspect                            1.59:1            1.59:1            2.18:1            2.20:1
-Utilization, final                56.3%             54.6%             52.3%             51.8%
-Power (mW), estimate              63.23             63.20             303.23            299.78
+Utilization, final                56.3%             54.7%             52.3%             51.7%
+Power (mW), estimate              63.23             63.20             303.23            299.99
 ================================= ================= ================= ================= =================
 
-The block's synthesized cells fall from 128,851 to 121,319 and its placed
-cells from 168,297 to 159,214, against the estimate of about 122,000. The
+The block's synthesized cells fall from 128,851 to 121,233 and its placed
+cells from 168,297 to 157,838, against the estimate of about 122,000. The
 power figures rest on the SRAMs' typical-only models and are estimates.
 
 6 Floorplan
@@ -610,7 +618,9 @@ layout's floorplan check measures 4,380 um2 of cells in the slice's 8,022 um2
 of free core (54.6%). At 54% the cells need 8,111 um2, 1.1% more than the
 core gives. The width is set by the four SRAM columns and the height by the
 SRAM stack and the port band, and one row less would give about 55.6%, so the
-die stays 107.1 x 170.1 um (1.59:1) (``runs/area_recovery_2.rst``).
+die stays 107.1 x 170.1 um (1.59:1) (``runs/area_recovery_2.rst``). The
+release's layout, with two more tie cells for parted spare clusters,
+measures 54.7% (``runs/area_recovery_3.rst``).
 
 6.2 Top
 -------
@@ -659,8 +669,8 @@ which at 52% needs 20,883 um2. Eleven rows would have to go, which gives an
 aspect of 2.21:1, beyond 2.2:1. At 2.2:1 the die may be 215.5 um high, so
 eight go: the core is 8733 sites by 790 rows (471.582 x 213.3 um), the die
 473.7 x 215.5 um (102,072 um2, 2.20:1) and the strip 41.2 um deep. The final
-layout measures 51.8% at 2.20:1, with channels of 4 um
-(``runs/area_recovery_2.rst``). Any further cut of cell area would need a
+layout measures 51.7% at 2.20:1, with channels of 4 um
+(``runs/area_recovery_3.rst``). Any further cut of cell area would need a
 narrower die.
 
 The strip's depth is bounded by the horizontal tracks that the buses need where
