@@ -77,3 +77,8 @@ area_recovery_2_clean,fhc_slice,signoff,46.4,0.0,8.5,0,0,4309.6,19656,54.6,make 
 area_recovery_2_clean,fhc_top,signoff,1.7,0.0,4.8,0,0,10965,42695,52.1,same run: SIGNOFF FAIL (28 passed) on slew at 34 spare inputs of a cluster parted over slice 0; run stopped
 area_recovery_2,fhc_top,signoff,18.4,0.0,11.2,0,0,10909,42695,51.8,commit d134d7c: SIGNOFF PASS (29); placed 60242; hold buffers 4758; power 299.78 mW; flat timing passes every corner and mode
 area_recovery_2,fhc_top-a1,signoff,18.2,0.0,11.2,0,0,10909,42625,51.8,A1 from 14 spare gates on the new A0 (d134d7c): SIGNOFF PASS (30) with frozen; recovery 95 against 118
+area_recovery_3_keepout,fhc_slice,signoff,,,,,,,19656,54.7,commit 8335914 (SRAMs as spare keep-out) clean clone: SIGNOFF PASS (28); tree one level deeper; top of that commit flat FF hold -2.0 ps; not kept
+area_recovery_3_hold,fhc_top,6_final,9.5,0.0,13.0,,0,,58898,51.7,routed hold repair at the ends short of 13 ps only: 772 buffers against 3143 padded at 6 ps; slack run setup +13.1 hold +3.7 ps; flat FF hold +1.5 ps
+release_4,fhc_slice,signoff,66.6,0.0,8.1,0,0,4312.4,19656,54.7,make signoff from a clean clone of e932be7: SIGNOFF PASS (28); placed 24735; A1 SIGNOFF PASS (29)
+release_4,fhc_top,signoff,13.1,0.0,3.7,0,0,10898,42609,51.7,same run: SIGNOFF PASS (29); placed 58898; hold buffers 3889; 299.99 mW; flat FF hold +1.5 ps
+release_4,fhc_top-a1,signoff,13.0,0.0,3.7,0,0,10898,42626,51.7,same run: A1 from 14 spare gates SIGNOFF PASS (30); recovery 95 against 118; flat FF hold +1.7 ps
