@@ -171,19 +171,21 @@ Level            Die    A draw Draws run    Distinct windows checked Markers
 ``fhc_slice``    198    40     3 of 3       74                       0
 ``fhc_slice-a1`` 198    40     3 of 3       74                       0
 ``fhc_top``      1,056  212    3 of 3       318                      0
-``fhc_top-a1``   1,056  212    2 of 3       283                      0
+``fhc_top-a1``   1,056  212    3 of 3       318                      0
 ================ ====== ====== ============ ======================== ========
 
 Each extra draw ended ``drc 3 of 3 items passed``; the markers that the
 command reports in rules that stock blocks break too are not judged by it.
 The slices' second draws add 21 windows and their third 13; the tops'
-second draws add 71, and the A0 top's third 35. The A0 top's third draw was
+second draws add 71 and their third 35. The A0 top's third draw was
 ended twice by the watchdog when the machine passed its memory threshold (at
 02:18 beside the slices' bars and the test command, at 03:10 beside the A1
 top's bar) and completed on its third start (03:17:55 to 03:50:32 UTC, five
-cores). The A1 top's third draw was not run: two of its three draws stand. These draws are
-not counted; no marker was found in the draws that ran, so no layout
-changed.
+cores). The A1 top's third draw ran later, alone on the machine with
+twelve cores (2026-12-25, 04:20 to 04:35 UTC, 918 s in the deck; 196,813
+markers in the 16 rules that stock blocks break too, none judged). The
+ended draws are not counted; no judged marker was found in any draw, so no
+layout changed.
 
 6 Not checked
 =============

@@ -82,7 +82,7 @@ they differ from A0's.
 | Static IR drop | 1.5% a level | 0.33% | 0.77% | `release_4` |
 | Insertion delay | 350 / 595 ps | 261.1 ps | 442.5 ps block-wide (A1 the same) | `release_4` (flops and SRAMs, SS) |
 | Skew | 80 / 100 ps | 27.1 ps | 69.0 ps block-wide; A1 68.9 ps | `release_4` |
-| Router and DRC faults | 0 | 0 and 0 (3 draws, 74 of 198 windows) | 0 and 0 (3 draws, 318 of 1,056 windows; A1 2 of 3 draws, 283) | `release_4` |
+| Router and DRC faults | 0 | 0 and 0 (3 draws, 74 of 198 windows) | 0 and 0 (3 draws, 318 of 1,056 windows at each revision) | `release_4` |
 | Equivalence, final netlist against RTL | proof | A0 and A1 equivalent; A0 differs from A1 | A0 and A1 equivalent (slices boxed); A0 differs in the A1 case (gate level) | `release_4` |
 | Base layers of A1 against A0, below M1 | no difference | none | none | `release_4` |
 | Reset: no control output unknown | none | none | none | `release_4` |
