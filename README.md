@@ -115,12 +115,19 @@ they differ from A0's.
 - The top's merge nodes and response queue keep depths 2 and 8, above
   what latency alone needs, since less would miss the hot-handle bound or
   the stated permission-cache rate (specification, section 5.5).
-- One of the top's twenty control mutants survives in release 1.2's run (a
-  PLRU row cleared at other sets), and one of the thirty others (the ring
-  registers' snapshot ready inverted into the count copy); the first is
-  judged unobservable at the ports in `runs/mutants_top_2.rst`, the second
-  was not analysed. The A1 slice keeps 16 of 20 control mutants (80%, limit
-  70%).
+- Release 1.2's runs leave mutants alive at every level, with every score
+  above its limit: at the top 1 of 30 and 1 of 20 control (A1: 2 and 1), at
+  the slice none of 30 and 3 of 20 control (A1: 1 and 4). The eight distinct
+  survivors are classed in `runs/mutants_3.rst`. Three change no port, and
+  two are out of reach under the A1 ready rule. Two change ports that the
+  locked benches miss:
+  - tree bit 2 of set 0x2c (slice mutant 107), whose victim order only the
+    top bench checks, and that in set 0xd9;
+  - entry 14's release reading entry 15's state (A1 slice mutant 19), since
+    the A1 bench frees the two held entries in one order only.
+  The top's ring counter copy mutant makes the copy follow 20 ns sooner,
+  within the datasheet's bound, and is a crossing fault that a zero-delay
+  simulation does not show.
 - The equivalence checker gives no answer on the top's A0 netlist against the
   A1 RTL within its budget (`make a1-equiv-a0-fhc_top` fails). The difference
   is shown by the top bench's A1 case on the gate netlists instead.
