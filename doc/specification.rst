@@ -842,12 +842,12 @@ widening the select of the effective-gid multiplexer in the permission cache
 8.1 A1 RTL and benches
 ----------------------
 
-The A1 RTL is kept as two patches for ``patch -p1`` from the project root, so
+The A1 change is kept as three patches for ``patch -p1`` from the project root, so
 that the A0 sources stay as taped out. ``eco/a1_rtl.patch`` sets
 ``LOOKUP_READY_THRESHOLD`` to 2 and makes ``gid_select`` the OR of
 ``all_squash`` with ``root_squash`` AND a zero gid. The gid zero detect is
 combinational on the S3 register, because the metal change can add no
-register. ``eco/a1_bench.patch`` adds the A1 cases in
+register. ``eco/a1_bench_slice.patch`` and ``eco/a1_bench_top.patch`` add the A1 cases in
 ``tb/slice/fhc_slice_tb_a1.svh`` and ``tb/top/fhc_top_tb_a1.svh``.
 
 With ``+a1`` both benches check the A1 rules: the slice bench takes the

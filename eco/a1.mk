@@ -9,7 +9,7 @@ A1_A0_TREE  := $(A1_DIR)/a0_bench_tree
 A1_DESIGNS  := $(A1_DIR)/designs
 A1_LOGS     := $(A1_DIR)/logs
 A1_RTL      := eco/a1_rtl.patch
-A1_BENCH    := eco/a1_bench.patch
+A1_BENCH    := eco/a1_bench_slice.patch eco/a1_bench_top.patch
 A1_PATCH    := patch -p1 --batch --forward --no-backup-if-mismatch --reject-file=-
 
 .PHONY: a1-tree a1-bench-fhc_slice a1-bench-fhc_top a1-benches a1-fails-on-a0 a1-a0-bench-fhc_slice \
@@ -32,7 +32,7 @@ $(A1_TREE)/.applied: $(A1_RTL) $(A1_BENCH) $(A1_DIR)/sources.stamp
 	mkdir -p $(A1_TREE)
 	git ls-files -z | xargs -0 cp --parents -t $(A1_TREE)
 	cd $(A1_TREE) && $(A1_PATCH) < $(CURDIR)/$(A1_RTL)
-	cd $(A1_TREE) && $(A1_PATCH) < $(CURDIR)/$(A1_BENCH)
+	cd $(A1_TREE) && for patch in $(A1_BENCH); do $(A1_PATCH) < $(CURDIR)/$$patch || exit 1; done
 	touch $@
 
 # A0 RTL with the A1 testbench
@@ -40,7 +40,7 @@ $(A1_A0_TREE)/.applied: $(A1_BENCH) $(A1_DIR)/sources.stamp
 	rm -rf $(A1_A0_TREE)
 	mkdir -p $(A1_A0_TREE)
 	git ls-files -z | xargs -0 cp --parents -t $(A1_A0_TREE)
-	cd $(A1_A0_TREE) && $(A1_PATCH) < $(CURDIR)/$(A1_BENCH)
+	cd $(A1_A0_TREE) && for patch in $(A1_BENCH); do $(A1_PATCH) < $(CURDIR)/$$patch || exit 1; done
 	touch $@
 
 a1-tree: $(A1_TREE)/.applied
@@ -97,6 +97,6 @@ a1-patch-check:
 	rm -rf $(A1_DIR)/patch_check
 	mkdir -p $(A1_DIR)/patch_check
 	git ls-files -z | xargs -0 cp --parents -t $(A1_DIR)/patch_check
-	cd $(A1_DIR)/patch_check && $(A1_PATCH) < $(CURDIR)/$(A1_RTL) && $(A1_PATCH) < $(CURDIR)/$(A1_BENCH)
+	cd $(A1_DIR)/patch_check && $(A1_PATCH) < $(CURDIR)/$(A1_RTL) && for patch in $(A1_BENCH); do $(A1_PATCH) < $(CURDIR)/$$patch || exit 1; done
 	rm -rf $(A1_DIR)/patch_check
 	@echo "a1-patch-check: both patches apply to the working files"
