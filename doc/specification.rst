@@ -104,7 +104,9 @@ The miss tracker is matched, allocated and released in S3 against its live
 entries, so an operation one slot behind sees the change of the one ahead. The
 free count is a register, net of the lookups accepted and not yet past S3, and
 ``lookup_ready`` is that register compared with the threshold (0 in A0, 2 in
-A1) and ANDed with the registered result-space flag.
+A1) and ANDed with the registered result-space flag. A miss or a hold takes
+the lowest-numbered free entry, and an A1 lookup is accepted only with at
+least three entries free, so on A1 only holds reach entries 14 and 15.
 
 2.3 Flow control
 ----------------
