@@ -125,6 +125,13 @@ test: ci
 top-bad-cases:
 	$(MAKE) -f tb/top/bad_cases.mk top-bad-cases BUILD=$(BUILD)
 
+# Checks of the slice bench, each seen to fail on a copy of the RTL with its
+# fault. The A1 cases patch a copy of the A1 tree.
+.PHONY: slice-bad-cases
+ci: slice-bad-cases
+slice-bad-cases: a1-tree
+	$(MAKE) -f tb/slice/bad_cases.mk slice-bad-cases BUILD=$(BUILD)
+
 # ----------------------------------------------------------------------------
 # Whole sign-off and every result
 # ----------------------------------------------------------------------------
