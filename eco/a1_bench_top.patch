@@ -1,6 +1,6 @@
 --- a/tb/top/fhc_top_tb.sv
 +++ b/tb/top/fhc_top_tb.sv
-@@ -2742,7 +2742,7 @@
+@@ -3173,7 +3173,7 @@
      end
      expect_equal(notices_of(hot), 1, "notices of the hot handle");
      foreach (ids[i]) begin
@@ -9,7 +9,7 @@
          fail("hot handle lookup answered before its fill");
        end
      end
-@@ -2872,6 +2872,9 @@
+@@ -3411,6 +3411,9 @@
        "random":          test_random();
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
@@ -19,7 +19,7 @@
  
      final_checks();
      $display("INFO %s seed %0d: %0d requests, %0d responses, %0d handle notices, %0d permission notices, %0d commands, %0d cycles",
-@@ -2888,4 +2891,6 @@
+@@ -3427,4 +3430,6 @@
      $finish;
    end
  
@@ -28,7 +28,7 @@
  endmodule
 --- /dev/null
 +++ b/tb/top/fhc_top_tb_a1.svh
-@@ -0,0 +1,124 @@
+@@ -0,0 +1,127 @@
 +// ============================================================================
 +// fhc_top_tb_a1.svh
 +// Top testbench cases of the A1 respin
@@ -47,7 +47,10 @@
 +  } squash_case_t;
 +
 +  function automatic logic [31:0] nonzero_word();
-+    return random32() | (32'd1 << random_below(32));
++    logic [31:0] word;
++    word = random32();
++    word |= 32'd1 << random_below(32);
++    return word;
 +  endfunction
 +
 +  // Every flavor code under each squash setting, with the request uid and
