@@ -92,3 +92,9 @@ reason = "scan flops replace plain flops after the floorplan and chains are stit
 [[goal]]
 figure = "bench_hot_handle_recovery_cycles"
 max    = 118
+
+# The same bound in its worst case, every interleaved lookup in the hot
+# handle's slice
+[[goal]]
+figure = "bench_hot_handle_worst_recovery_cycles"
+max    = 118

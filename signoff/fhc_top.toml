@@ -20,6 +20,12 @@ gds   = "build/fhc_top/6_final.gds"
 figure = "bench_hot_handle_recovery_cycles"
 max    = 93
 
+# The same bound in its worst case, every interleaved lookup in the hot
+# handle's slice
+[[goal]]
+figure = "bench_hot_handle_worst_recovery_cycles"
+max    = 93
+
 # Modes
 [[mode]]
 name = "func"
