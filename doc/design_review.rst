@@ -200,17 +200,26 @@ that level's testbench). Model runs are those of ``make model``.
        entry give 117 and 129.
      - moderate
      - The result queue is cut to 7 and the merge nodes and response queue stay.
-       The worst case gives 87 and 112 cycles at depths 8 and 7 alike.
-     - Review probe of the worst case, seeds 1 to 5, A0 and A1 (kept outside the
-       locked testbench and not in the repository); ``fhc_top:hot_handle``
+       The worst case gives 87 and 112 cycles at depths 8 and 7 alike. It is now
+       a case of the top testbench's ``hot_handle`` run, which fails above the
+       bound, and its figure has a goal at each revision.
+     - Review probe of the worst case, seeds 1 to 5, A0 and A1;
+       ``fhc_top:hot_handle`` worst case (``hot_handle_worst_recovery_cycles``,
+       87 and 112 cycles at seed 11); bad case ``hot_handle_worst`` (merge nodes
+       of one entry, 117 cycles)
    * - A3
      - The measured recovery of the interface datasheet (section 5.8) is the
        sign-off command's bench build, while the simulator's build of the same
        seed gives other figures (81 and 96 cycles at seed 11).
      - minor
-     - The datasheet names both builds. The worst-case figures (87 and 112) are
-       added to the specification's size section.
-     - ``fhc_top:hot_handle``
+     - Expressions that made two random draws took them in a different order in
+       each build, so the hash key differed. The testbench now draws every
+       value in a statement of its own, its port engine and reset pulses draw
+       from generators of their own, and requests are queued at the falling
+       edge. Both builds print 81 and 100 cycles at seed 11, and 87 and 112 in
+       the worst case.
+     - ``fhc_top:hot_handle`` and its worst case, in the sign-off bench build
+       and the simulator
    * - A4
      - The script that tried depths rewrote only a depth of 8, so after the
        result queue was set to 7 its later runs of other result-queue depths

@@ -434,29 +434,49 @@ Where the last hot lookup stands at the fill depends on which handles the case
 draws for the interleaved lookups. When it has already been hashed and is the
 n-th lookup of its slice outside the tracker, it is accepted
 5 floor((n-1)/2) + ((n-1) mod 2) cycles after the port opens, and no hash term
-applies. The measured figures are given in the following table.
+applies.
 
-====================================== ======== ======== =====
-Run                                    Revision Measured Bound
-====================================== ======== ======== =====
-Top testbench, ``hot_handle`` seed 11  A0       55       93
-Top testbench, ``hot_handle`` seed 11  A1       95       118
-====================================== ======== ======== =====
+The same run then measures the worst case of the bound. After a core reset and
+a new warm-up, 32 cached handles of 32 bytes are chosen from the testbench's
+hash key so that all of them fall in the hot handle's slice, each in a set of
+its own, and a new hot handle of that slice is looked up as above. The run
+prints this figure as ``hot_handle_worst_recovery_cycles`` and fails if it
+exceeds the bound.
 
-In the A0 run, the last hot lookup had been hashed and was the seventh lookup of
-its slice outside the tracker. It was accepted 38 cycles after the fill and
-answered 17 cycles later, at 55 cycles. In the A1 run, it was still at the
-request port at the fill and became the third hash after the fill in the lane
-picked first, so the terms give 5 + 14 + 2 + 3 + 32 + 20 + 2 + 17 = 95 cycles.
-Neither run lost a cycle to the arbiter, the merge nodes or the permission
-cache.
+The testbench draws every random value in a statement of its own, its clocked
+port engine and its reset pulses draw from generators of their own, and it
+queues requests at the falling edge of ``clk``. The simulator and the sign-off
+command's bench build therefore draw the same hash key and stimulus for a seed
+and print the same figures. The measured figures are given in the following
+table. Each was printed alike by the sign-off bench build (run
+``test=hot_handle,seed=11``, with ``+a1`` on A1) and by the simulator with the
+same arguments.
 
-The slices of the interleaved handles follow from the hash key, which the
-testbench draws at random. A build of the testbench that placed the key's two
-random halves the other way round got another key for the same seed and
-measured 81 cycles on A0 and 96 on A1. There the last hot lookup was the second
-hash in the lane picked first on A0 and the third hash in the lane picked second
-on A1, and the terms give the same two figures.
+============================= ========== ======== ======== =====
+Run                           Case       Revision Measured Bound
+============================= ========== ======== ======== =====
+``hot_handle`` seed 11        drawn      A0       81       93
+``hot_handle`` seed 11        drawn      A1       100      118
+``hot_handle`` seed 11        worst      A0       87       93
+``hot_handle`` seed 11        worst      A1       112      118
+============================= ========== ======== ======== =====
+
+In the drawn case on A0, the last hot lookup had been accepted 347 cycles
+before the fill but was a lane's third request, whose hash had not started. It
+became the second hash after the fill in the lane picked first, so the terms
+give 5 + 16 + 2 + 3 + 16 + 20 + 2 + 17 = 81 cycles. On A1 it was still at the
+request port at the fill, was accepted 51 cycles after it and became the third
+hash in the lane picked third, so the terms give
+5 + 14 + 2 + 3 + 5 + 32 + 20 + 2 + 17 = 100 cycles.
+
+In the worst case, the last hot lookup was still at the request port at the
+fill on both revisions. On A0 it was accepted 40 cycles after the fill and
+became the second hash in the lane picked fourth, which gives
+5 + 16 + 2 + 3 + 6 + 16 + 20 + 2 + 17 = 87 cycles. On A1 it was accepted 65
+cycles after the fill and became the fourth hash in the lane picked second,
+which gives 5 + 14 + 2 + 3 + 1 + 48 + 20 + 2 + 17 = 112 cycles. These are the
+bound's terms less its allowances for the lane arbiter, the merge nodes and the
+permission cache. None of the four runs lost a cycle to them.
 
 6 Permission cache
 ==================

@@ -385,7 +385,8 @@ queue needs seven entries; with six the slice testbench sees
 ``lookup_ready`` fall with free entries in its ``tracker``, ``replace`` and
 ``latency`` cases. A merge node keeps one busy input at one result a cycle
 only with two entries, because its ready is chosen a cycle ahead. With one,
-the hot-handle recovery grows to 110 cycles on A0 (bound 93). The response
+the worst-case hot-handle recovery grows to 117 cycles on A0 (bound 93).
+The response
 queue's depth sets the permission cache's burst rate of seven lookups in
 eight cycles (interface datasheet, section 5.8), since the cache admits a
 lookup only while it owes fewer places than the queue's registered free
@@ -393,26 +394,27 @@ count. The queue therefore stays at eight entries, and the slice's result
 queue is cut from eight to seven.
 
 The depths were measured with the top testbench's ``workload`` run at both
-handle sizes and its ``hot_handle`` case at both revisions and five seeds,
-and with a review case that sends every interleaved lookup to the hot
-handle's slice, the worst case of the bound. The chosen depths give 87 and
-112 cycles in that case on A0 and A1, as eight entries do, against the
+handle sizes and its ``hot_handle`` run at both revisions. That run measures
+the recovery twice, first with interleaved handles drawn at random (the
+drawn case) and then with every interleaved lookup in the hot handle's slice
+(the worst case of the bound, ``hot_handle_worst_recovery_cycles``), and it
+fails when the worst case exceeds the bound. The chosen depths give 87 and
+112 cycles in the worst case on A0 and A1, as eight entries do, against the
 bounds of 93 and 118. The figures of each depth tried are listed in the
-following table (simulator builds, seed 11 for the bench case and seed 2
-for the worst case).
+following table, from the simulator's ``hot_handle`` runs at seed 11.
 
 ============================== ======= ======= ======= ======= ==============
-Result, merge, response depth  Bench   Bench   Worst   Worst   Slice bench
+Result, merge, response depth  Drawn   Drawn   Worst   Worst   Slice bench
                                A0      A1      A0      A1
 ============================== ======= ======= ======= ======= ==============
-8, 2, 8 (release 1.1)          81      96      87      112     passes
-7, 2, 8 (taken)                81      96      87      112     passes
-7, 2, 6                        81      96      87      112     passes
-6, 2, 8                        81      96      87      112     fails
-2, 2, 8                        84      99      108     130     fails
-8, 1, 8                        110     116     117     129     passes
-8, 2, 2                        162     171     \-      \-      passes
-2, 1, 2 (derived at I = 4)     146     154     \-      \-      fails
+8, 2, 8 (release 1.1)          81      100     87      112     passes
+7, 2, 8 (taken)                81      100     87      112     passes
+7, 2, 6                        81      100     87      112     passes
+6, 2, 8                        81      100     87      112     fails
+2, 2, 8                        84      106     108     130     fails
+8, 1, 8                        101     113     117     129     passes
+8, 2, 2                        153     172     163     181     passes
+2, 1, 2 (derived at I = 4)     138     154     149     165     fails
 ============================== ======= ======= ======= ======= ==============
 
 The tracker's 16 entries are the slice's sizing parameter (section 5.1) and are
