@@ -580,8 +580,24 @@ closed and no commit is held. A held commit takes KEY0 to KEY3 as they stand
 when it starts.
 
 The counters saturate at 65,535, are cleared by the core reset and count all
-four slices together. Their ring copies follow the core's within 8 ``ring_clk``
-cycles.
+four slices together. The events that a lookup finds are counted after its
+slice accepts it and before its response leaves the west port.
+
+Reads of TAG_ECC to NOTICE_DROP return a ring copy of the counters. The core
+writes all seven counters into a snapshot at one ``clk`` edge, 2 to 4 ``clk``
+cycles after the ``ring_clk`` edge at which the ring side requests it. The ring
+side takes the snapshot into its copy 3 ``ring_clk`` cycles after that request,
+or 4 when a synchroniser resolves a cycle late, and requests the next snapshot
+at the same edge. While a snapshot is being taken, reads return the previous
+one, whole and unchanged. A read therefore returns the counts of one ``clk``
+edge that lies more than 3 and less than 8 ``ring_clk`` cycles before the
+``ring_clk`` edge that takes the read, and a later read never returns older
+counts than an earlier one.
+
+While ``rst_n`` is asserted no snapshot is taken, and reads return the last
+snapshot from before the reset. The first snapshot after the reset, with every
+count 0, is returned by reads taken more than 3 and less than 8 ``ring_clk``
+cycles after ``rst_n`` rises.
 
 7.2 Key transfer
 ----------------
