@@ -98,3 +98,9 @@ max    = 118
 [[goal]]
 figure = "bench_hot_handle_worst_recovery_cycles"
 max    = 118
+
+# Coverage
+[[coverage.exclude]]
+module = "fhc_fill_router"
+text   = ["default: begin"]
+reason = "the flush state register is loaded only with its three named states, so no input leads to the fourth code of its two bits"

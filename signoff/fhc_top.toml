@@ -85,3 +85,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and chains are stitched after global placement"
+
+# Coverage
+[[coverage.exclude]]
+module = "fhc_fill_router"
+text   = ["default: begin"]
+reason = "the flush state register is loaded only with its three named states, so no input leads to the fourth code of its two bits"
