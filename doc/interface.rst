@@ -290,6 +290,11 @@ found while another is pending is not queued and is found again at the next
 access. A single-bit error in a permission entry or a handle data word is
 corrected in the response but not written back.
 
+A syndrome that names no bit of the word can only come from three or more
+flipped bits, and it is handled as a double-bit error. The Hamming positions
+of a tag word run from 1 to 61, so its syndromes 62 and 63 with odd overall
+parity are of this kind.
+
 Each access counts at most one event of each kind, however many ways show
 errors. Permission errors are counted only for lookups whose handle status is
 OK. A double-bit error in a permission entry of another key makes that way
