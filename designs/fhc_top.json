@@ -74,7 +74,7 @@
       "+test=malformed +seed=4",
       "+test=backpressure +seed=5",
       "+test=ecc +seed=6",
-      "+test=reset_core +seed=7",
+      "+test=reset_core +seed=7 +copy_reset_sweep",
       "+test=reset_ring +seed=8",
       "+test=reset_handshake +seed=9",
       "+test=key_change +seed=10",
