@@ -1,6 +1,6 @@
 --- a/tb/top/fhc_top_tb.sv
 +++ b/tb/top/fhc_top_tb.sv
-@@ -3212,7 +3212,7 @@
+@@ -3891,7 +3891,7 @@
      end
      expect_equal(notices_of(hot), 1, "notices of the hot handle");
      foreach (ids[i]) begin
@@ -9,7 +9,7 @@
          fail("hot handle lookup answered before its fill");
        end
      end
-@@ -3448,6 +3448,9 @@
+@@ -4127,6 +4127,9 @@
        "random":          test_random();
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
@@ -19,7 +19,7 @@
  
      final_checks();
      $display("INFO %s seed %0d: %0d requests, %0d responses, %0d handle notices, %0d permission notices, %0d commands, %0d cycles",
-@@ -3464,4 +3467,6 @@
+@@ -4143,4 +4146,6 @@
      $finish;
    end
  
