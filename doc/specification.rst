@@ -860,7 +860,10 @@ root squash. The slice's ``a1_tracker`` run replaces its ``tracker`` run. It
 checks that misses are taken in consecutive cycles until exactly two entries
 are free, that a hit then holds the third entry until S3, and that two holds
 are taken with the other 14 entries parked and their fills queued behind the
-holds. The top's ``permission`` run is followed by every flavor code under each
+holds. The two holds are then released in both orders, and ``lookup_ready``
+and the number of misses taken are checked after each release. Every A1 run
+of the slice bench also checks that each lookup accepted finds at least three
+free entries, so that no lookup takes entry 14 or 15. The top's ``permission`` run is followed by every flavor code under each
 of the four squash settings, with uid and gid each 0 or not, and under root
 squash alone a single set bit in each position of either ID.
 
@@ -906,7 +909,25 @@ The reference model (``model/fhc_model.py``) and the protocol models
 (``model/murphi``) come first. The top and slice testbenches are self-checking
 and written from the interface datasheet. The top bench's workload run prints
 ``FIGURE lookup_interval_32b_cycles`` and ``FIGURE lookup_interval_128b_cycles``,
-and the slice bench prints ``FIGURE hit_latency_cycles``.
+and the slice bench prints ``FIGURE hit_latency_cycles``. The top bench's
+``hot_handle`` run prints ``FIGURE hot_handle_recovery_cycles`` for its drawn
+case and ``FIGURE hot_handle_worst_recovery_cycles`` for the bound's worst case
+(interface datasheet, section 5.8).
+
+Each bench draws every random value in a statement of its own, from
+generators of its own, so the simulator and the sign-off command's bench build
+run the same stimulus for a seed and print the same figures. Every check of a
+bench is seen to fail on a copy of the RTL with a fault of the behaviour that
+it checks (``make slice-bad-cases`` and ``make top-bad-cases``, in the landing
+checks). The replacement order is checked in every set of the slice and in
+drawn sets of each slice at the top, and ECC in every bit and way.
+
+The top bench's ``reset_core`` run ends with a sweep of core resets over a
+counter snapshot exchange (``+copy_reset_sweep``), which fails on a fault of
+the design (``runs/counter_exchange_fault.rst``). The case stays on and its
+failures are on the pending list. The coverage and mutant checks need every
+run to pass, so for the top they run on a copy of the design description
+without the sweep (``make measure-fhc_top``, ``make mutants-fhc_top``).
 
 The A1 changes are checked when the respin is built, by the same benches run
 on the A1 RTL with these cases added: the slice's ``lookup_ready`` falls at two
