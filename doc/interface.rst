@@ -296,7 +296,8 @@ of a tag word run from 1 to 61, so its syndromes 62 and 63 with odd overall
 parity are of this kind.
 
 Each access counts at most one event of each kind, however many ways show
-errors. Permission errors are counted only for lookups whose handle status is
+errors. The reads of a scrub and of an internal clear count no
+event. Permission errors are counted only for lookups whose handle status is
 OK. A double-bit error in a permission entry of another key makes that way
 count as invalid and queues an internal clear of it, written only if the word
 still has the error.
