@@ -82,3 +82,6 @@ area_recovery_3_hold,fhc_top,6_final,9.5,0.0,13.0,,0,,58898,51.7,routed hold rep
 release_4,fhc_slice,signoff,66.6,0.0,8.1,0,0,4312.4,19656,54.7,make signoff from a clean clone of e932be7: SIGNOFF PASS (28); placed 24735; A1 SIGNOFF PASS (29)
 release_4,fhc_top,signoff,13.1,0.0,3.7,0,0,10898,42609,51.7,same run: SIGNOFF PASS (29); placed 58898; hold buffers 3889; 299.99 mW; flat FF hold +1.5 ps
 release_4,fhc_top-a1,signoff,13.0,0.0,3.7,0,0,10898,42626,51.7,same run: A1 from 14 spare gates SIGNOFF PASS (30); recovery 95 against 118; flat FF hold +1.7 ps
+release_5,fhc_slice,signoff,66.6,0.0,8.1,0,0,4312.4,19656,54.7,make signoff from a clean clone of 42f1cb2 (release 1.2 layouts byte for byte): SIGNOFF PASS (28); A1 SIGNOFF PASS (29)
+release_5,fhc_top,signoff,13.1,0.0,3.7,0,0,10898,42609,51.7,same run: SIGNOFF OPEN (25 passed; bench gatesim coverage mutants open on the counter exchange fault); recovery 81 worst 87 against 93
+release_5,fhc_top-a1,signoff,13.0,0.0,3.7,0,0,10898,42626,51.7,same run: SIGNOFF OPEN (26 passed; same four open); recovery 100 worst 112 against 118
