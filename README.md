@@ -16,36 +16,45 @@ layout of the frozen RTL. A1 is its metal-only respin from spare gates, with
 the two changes of the requirements (gid 0 squashed under root squash, and
 `lookup_ready` falling at two free tracker entries).
 
-**Release 1.2** is built and signed off from commit `e932be7`; later
-commits change documents and records only. It is the area recovery of the
-design (`runs/area_recovery_1.rst`, `runs/area_recovery_2.rst`,
-`runs/area_recovery_3.rst`, specification sections 5.4 to 5.7 and 6):
+**Release 1.2.1** is built from commit `42f1cb2`; later commits change
+documents and records only. It keeps release 1.2's RTL, constraints, flow
+and layouts, whose DEF and GDS files came out byte for byte equal, and
+changes the testbenches (`runs/benches_2.rst`):
 
-- The slice's result queue is cut from eight entries to seven, clock gates
-  replace the top's hold multiplexers, and synthesis runs at high effort
-  with an area goal. The top synthesizes to 42,609 cells (release 1.1:
-  47,331) and the slice to 19,656 (20,380).
-- The top stands on an outline derived again at 52%: 790 rows, 473.7 x
-  215.5 um (2.20:1, 51.7% final). Its hold is repaired after detailed
-  routing on extracted wires, only at the ends short of a 13 ps margin,
-  instead of on the global routes. The slice's outline stays (54.7%).
-- The block places 157,838 cells (168,297) against the estimate of about
-  122,000; the top's hold buffers fall from 5,837 to 3,889 and its repair
-  cells by class from 12,181 to 10,726.
+- Every random draw is a statement of its own, so the simulator and the
+  sign-off command's bench build run the same stimulus and print the same
+  figures for a seed. Hot-handle recovery is 81 cycles at A0 and 100 at A1
+  in the drawn case, and 87 and 112 in the bound's worst case, which is now
+  a case of the top bench with a goal at each revision (bounds 93 and 118).
+- The victim order is checked in every set of the slice and of all four
+  slices at the top, ECC in every bit and way, the A1 holds are released in
+  both orders, and an A1 check asserts that no lookup takes tracker entry 14
+  or 15. Each new check fails on a copy of the RTL with its fault
+  (`make slice-bad-cases`, `make top-bad-cases`).
+- A new case, core resets swept over a counter snapshot exchange, fails on
+  the design at both revisions (`runs/counter_exchange_fault.rst`). It stays
+  on, its failures are pending, and both tops are therefore SIGNOFF OPEN.
 
-`make signoff` ran once from a clean checkout of `e932be7` in 108 minutes,
-and its summary ends "every step passed and every level is signed off":
-`SIGNOFF PASS fhc_slice` (28 checks), `SIGNOFF PASS fhc_top` (29),
-`SIGNOFF PASS fhc_slice-a1` (29) and `SIGNOFF PASS fhc_top-a1` (30).
-`signoff run --release` on each of the four levels of that build ended
-SIGNOFF PASS on all four, with the record compared in each: `fhc_slice` 29
-checks passed, `fhc_top` 30, `fhc_slice-a1` 30 and `fhc_top-a1` 31
-(`runs/release_4.rst`).
+`make signoff` ran once from a clean checkout of `42f1cb2` in 102 minutes
+(`runs/release_5.rst`). Every step passed, and the A0 and A1 DEF and GDS
+files of both levels came out byte for byte equal to release 1.2's, so
+release 1.2's three DRC draws at each level stand. The verdicts are
+`SIGNOFF PASS fhc_slice` (28 checks), `SIGNOFF PASS fhc_slice-a1` (29),
+`SIGNOFF OPEN fhc_top` (25 passed) and `SIGNOFF OPEN fhc_top-a1` (26 passed);
+at both tops only the bench, gate-level simulation, coverage and mutant checks
+are open, on the known fault's case alone. `signoff run --release` on the four
+levels of that build: `fhc_slice` SIGNOFF PASS (29 passed, record 15 of 15),
+`fhc_slice-a1` SIGNOFF PASS (30, record 15 of 15), `fhc_top` SIGNOFF FAIL (26
+passed; bench, coverage, mutants and gate-level simulation fail on that case,
+record 19 of 19) and `fhc_top-a1` SIGNOFF FAIL (27 passed, the same four failing, record 19 of
+19). Release 1.2.1 is therefore
+signed off at the slices and not at the tops.
 
-The previous release, 1.1, is commit `9a051a9` (`runs/release_3.rst`), and
-is built from its own commit: the top on release 1.1's 52% outline of 798
-rows, 473.7 x 217.6 um, with release 1.0.1's slice and RTL. Release 1.0.1
-is commit `edf964b` (`runs/release_2.rst`).
+The previous release, 1.2, is commit `e932be7` (`runs/release_4.rst`), and
+is built from its own commit; it was signed off at all four levels with the
+testbenches of that commit. Release 1.1 is commit `9a051a9`
+(`runs/release_3.rst`), and release 1.0.1 is commit `edf964b`
+(`runs/release_2.rst`).
 
 **RTL freeze.** Release 1.1's RTL is frozen at commit `d57be04`; release 1.2
 changes it in commits `40263e9`, `141cc61` and `87f4ef3`. A1's RTL is the RTL
@@ -55,8 +64,9 @@ in `build/a1/tree`.
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), and
-are those of release 1.2; release 1.1's are in `runs/release_3.rst` and
-release 1.0.1's top figures in `runs/release_2.rst`. Every figure that rests
+are those of release 1.2.1, whose layouts are release 1.2's (`release_4`);
+release 1.1's are in `runs/release_3.rst` and release 1.0.1's top figures in
+`runs/release_2.rst`. Every figure that rests
 on the SRAMs' typical-only model is an estimate. A1 figures are given where
 they differ from A0's.
 
@@ -66,7 +76,7 @@ they differ from A0's.
 | Hold at FF | >= 0 | +8.1 ps (A1 the same) | +3.7 ps (A1 the same) | `release_4` |
 | Flat timing across the hierarchy, every corner and mode | >= 0 | | setup +19.7 ps, FF hold +1.5 ps; A1 +19.7 ps, +1.7 ps | `release_4` |
 | Lookup interval, 32 / 128-byte handles | 4 / 10 cycles | | 4.00 / 10.00 (A1 the same) | top bench `workload`, `release_4` |
-| Hot-handle recovery after its fill | derived bound, A0 93 / A1 118 cycles (interface datasheet, 5.8) | | 55; A1 95 | top bench `hot_handle`, `release_4`, `hot_handle_goal` |
+| Hot-handle recovery after its fill, drawn case / worst case | derived bound, A0 93 / A1 118 cycles (interface datasheet, 5.8) | | 81 / 87; A1 100 / 112 | top bench `hot_handle`, `release_5` |
 | Slice hit latency | 7 cycles | 6 | | slice bench `latency` |
 | Die area | 18,700 / 104,800 um2 | 18,224 um2 | 102,072 um2 | `release_4` |
 | Die, aspect | 1.6:1 / 2:1 | 107.1 x 170.1 um, 1.59:1 | 473.7 x 215.5 um, 2.20:1 | `release_4` |
@@ -87,8 +97,8 @@ they differ from A0's.
 | Base layers of A1 against A0, below M1 | no difference | none | none | `release_4` |
 | Reset: no control output unknown | none | none | none | `release_4` |
 | Scan shift through every chain | all | 28 of 28 | 182 of 182 | `release_4` |
-| Coverage, lines and branches | 90% | 100%, 100% | 98.8%, 98.6% | `release_4` |
-| Mutants, all and control | 85% / 70% | 100% / 85%; A1 96.7% / 80% | 96.7% / 95%; A1 93.3% / 95% | `release_4` |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% without the known-fault sweep (one exclusion) | `release_5`, `measure-fhc_top` |
+| Mutants, all and control, default / seed 2 / seed 3 draws | 85% / 70% | 100/90, 96.7/95, 100/95%; A1 96.7/85, 96.7/95, 100/95% | 100/95, 93.3/85, 83.3/95% (below the bar); A1 96.7/95, 93.3/85, 83.3/95% (below the bar) | `mutants_4` (the top's without the known-fault sweep) |
 
 ## Open items
 
@@ -115,29 +125,37 @@ they differ from A0's.
 - The top's merge nodes and response queue keep depths 2 and 8, above
   what latency alone needs, since less would miss the hot-handle bound or
   the stated permission-cache rate (specification, section 5.5).
-- Release 1.2's runs leave mutants alive at every level, with every score
-  above its limit: at the top 1 of 30 and 1 of 20 control (A1: 2 and 1), at
-  the slice none of 30 and 3 of 20 control (A1: 1 and 4). The eight distinct
-  survivors are classed in `runs/mutants_3.rst`. Three change no port, and
-  two are out of reach under the A1 ready rule. Two change ports that the
-  locked benches miss:
-  - tree bit 2 of set 0x2c (slice mutant 107), whose victim order only the
-    top bench checks, and that in set 0xd9;
-  - entry 14's release reading entry 15's state (A1 slice mutant 19), since
-    the A1 bench frees the two held entries in one order only.
-  The top's ring counter copy mutant makes the copy follow 20 ns sooner,
-  within the datasheet's bound, and is a crossing fault that a zero-delay
-  simulation does not show.
+- The counter snapshot exchange between the core and the ring leaves step
+  across a core reset, after which the ring copy of the event counters loads
+  without its acknowledge until the next reset, and a read can return a torn
+  word in silicon. The top bench's `reset_core` run shows it with a sweep of
+  core resets over one exchange (`+copy_reset_sweep`) and fails at both
+  revisions. The case stays on and its failures are on `signoff/pending`, so
+  both tops are SIGNOFF OPEN and their release bars fail. The fix (the core
+  side following the ring's request through its own reset, with no new
+  register) can be carried by a further metal-only revision from spares or by
+  the RTL of the next base-layer revision; it is not made in this release
+  (`runs/counter_exchange_fault.rst`). Coverage and mutants of the top are
+  judged on a copy of the design description without the sweep.
+- Review finding A6 stays open: every clock gate's test enable is `scan_en`
+  or `test_mode`, and `test_mode` stays high through capture, so logic whose
+  only load is a gate enable cannot be observed at capture
+  (`doc/design_review.rst`).
+- Mutant survivors of the three draws at every level are classed in
+  `runs/mutants_4.rst`. The tops' seed 3 draws score 25 of 30, below the
+  bar of 85%: their mutant 9, the dispatch queue's offered flag, lets a lookup
+  be offered in the first cycle of a pause for a fill command, which the
+  benches miss. The case that answers it (section 5.2's order with commands
+  right after lookups are taken) is not written yet, nor a top case of holds
+  at A1 for their mutant 8.
+- The testbenches' weaknesses are listed in `runs/benches_2.rst`, section 4:
+  among them, whether a seed catches the exchange fault depends on the phase
+  of the two clocks at the sweep.
 - The equivalence checker gives no answer on the top's A0 netlist against the
   A1 RTL within its budget (`make a1-equiv-a0-fhc_top` fails). The difference
   is shown by the top bench's A1 case on the gate netlists instead.
 - Each hand-off set has one SPEF for all three corners, because the kit's
   extraction rules hold a single model.
-- The top testbench draws its hash key from two random calls in one
-  concatenation, whose order the language leaves open, so the simulator and
-  the sign-off command's bench build get other keys for the same seed (the
-  hot-handle figure is 81 and 96 cycles in the simulator, within the bounds).
-  The testbench is under the specification's lock (`runs/hot_handle_goal.rst`).
 
 ## Building and testing
 
@@ -147,7 +165,10 @@ step. `build/` is a link to a folder outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model tests, the bad cases of the project's checks, the slice through global placement, equivalence of that netlist, early constraint checks of both levels, both benches with coverage and mutants |
+| `make test` | the landing checks: model tests, the bad cases of the project's checks and of both benches, the slice through global placement, equivalence of that netlist, early constraint checks of both levels, both benches with coverage and mutants (the top's on its measurement copy) |
+| `make slice-bad-cases`, `make top-bad-cases` | each bench check on a copy of the RTL with its fault, which must fail with the check's message |
+| `make measure-fhc_top`, `make measure-fhc_top-a1` | coverage and mutants of the top on a copy of its design description without the known-fault sweep |
+| `make mutants-LEVEL SEED=N` | a mutant draw of a level (`fhc_slice`, `fhc_slice-a1`, `fhc_top`, `fhc_top-a1`) with `--seed N`, or the default draw without `SEED` |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through detailed placement, with pictures |
 | `make fhc_slice-final`, `make fhc_top-final` | a level from synthesis to its routed database and GDS (the slice also to its views) |
