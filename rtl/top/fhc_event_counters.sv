@@ -8,6 +8,7 @@ module fhc_event_counters
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              exchange_rst_n,
   input  logic              test_enable,
 
   input  logic [SLICES-1:0] tag_corrected,
@@ -100,6 +101,13 @@ module fhc_event_counters
   // follows it once counter_values holds one. A four-phase exchange needs two
   // ring synchronizer delays per snapshot and misses the 8-cycle freshness
   // limit of the ring copies.
+  //
+  // The exchange belongs to the ring side, which starts every toggle: the
+  // request synchronizer and the acknowledge are reset by the ring reset,
+  // brought to clk (exchange_rst_n), and keep their state through a core
+  // reset. The core reset only holds off captures, so a toggle that stands
+  // at the end of a core reset is answered with a snapshot of the cleared
+  // counts, and neither side takes a reset level as a toggle.
   logic request_sync;
   logic acknowledge_q;
   logic capture;
@@ -109,7 +117,7 @@ module fhc_event_counters
     .WIDTH (1)
   ) u_request_synchronizer (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (exchange_rst_n),
     .d     (counter_request),
     .q     (request_sync)
   );
@@ -117,7 +125,7 @@ module fhc_event_counters
   assign capture = rst_n && (request_sync != acknowledge_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!exchange_rst_n) begin
       acknowledge_q <= 1'b0;
     end else if (capture) begin
       acknowledge_q <= request_sync;

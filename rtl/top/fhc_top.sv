@@ -65,12 +65,21 @@ module fhc_top
   // ==========================================================================
 
   logic              core_rst_n;
+  logic              exchange_rst_n;
   logic [SLICES-1:0] slice_rst_n_q;
 
   fhc_reset_synchronizer u_core_reset_synchronizer (
     .clk         (clk),
     .async_rst_n (rst_n),
     .sync_rst_n  (core_rst_n)
+  );
+
+  // The ring reset in the core clock: it resets the core side of the counter
+  // exchange, which the ring side starts and the core reset leaves running.
+  fhc_reset_synchronizer u_exchange_reset_synchronizer (
+    .clk         (clk),
+    .async_rst_n (ring_rst_n),
+    .sync_rst_n  (exchange_rst_n)
   );
 
   // One flop per slice, placed at its port edge
@@ -675,6 +684,7 @@ module fhc_top
   fhc_event_counters u_event_counters (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .exchange_rst_n      (exchange_rst_n),
     .test_enable         (test_enable),
     .tag_corrected       (event_tag_corrected),
     .tag_uncorrectable   (event_tag_uncorrectable),
