@@ -79,19 +79,15 @@ FORCE:
 # ----------------------------------------------------------------------------
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench-fhc_slice bench-fhc_top early-fhc_slice early-fhc_top equiv-fhc_slice model-test vt-share-fhc_slice vt_share_case bench_without_case
+.PHONY: bench-fhc_slice bench-fhc_top early-fhc_slice early-fhc_top equiv-fhc_slice model-test vt-share-fhc_slice vt_share_case
 
 # Runs of some checks keep folders of their own, so that the whole run's
 # folder, which the top's levels check and the flat timing read, stays.
 bench-fhc_slice:
 	signoff run signoff/fhc_slice.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/fhc_slice.function
 
-# The top's own description keeps the case of a known design fault, whose
-# failure is pending, so its coverage and mutants are judged on the
-# measurement copy (scripts/mutants.mk).
 bench-fhc_top:
-	signoff run signoff/fhc_top.toml --only lock,design,bench --out $(BUILD)/signoff/fhc_top.function
-	$(MAKE) measure-fhc_top
+	signoff run signoff/fhc_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/fhc_top.function
 
 model-test:
 	$(PYTHON) -m pytest -q model tests
@@ -121,11 +117,7 @@ vt-share-fhc_slice: $(BUILD)/fhc_slice/3_3_spares.odb
 vt_share_case:
 	! $(PYTHON) scripts/vt_share.py tests/cases/vt_share_bad.def
 
-# The measurement copy fails when no run carries the plusarg that it leaves out
-bench_without_case:
-	! $(PYTHON) scripts/bench_without.py designs/fhc_top.json +no_such_plusarg $(BUILD)/bench_without_case.json
-
-ci: model-test top-bad-cases vt_share_case bench_without_case vt-share-fhc_slice check_floorplan_case size_case track_budget_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
+ci: model-test top-bad-cases vt_share_case vt-share-fhc_slice check_floorplan_case size_case track_budget_case fhc_slice-global_place equiv-fhc_slice early-fhc_slice early-fhc_top bench-fhc_slice bench-fhc_top
 
 test: ci
 
