@@ -162,7 +162,16 @@ synchronised handshake says that they are stable. Each crossing is bounded by
 Each reset passes an ``fhc_reset_synchronizer`` in its own domain, which asserts
 asynchronously and releases through two flops. The core reset reaches the
 slices as a registered, synchronous ``rst_n``, so every flop of the block but
-the four synchroniser flops has a synchronous reset and can be a scan flop.
+the six reset synchroniser flops has a synchronous reset and can be a scan flop.
+
+The ring side starts every toggle of the counter exchange, so the whole
+exchange follows the ring reset. A third reset synchroniser brings
+``ring_rst_n`` to ``clk``, and it alone resets the core side of the exchange
+(its request synchroniser and acknowledge). The core reset leaves that state
+alone and only holds off captures, so a toggle that stands when it ends is
+answered with a snapshot of the cleared counts. The key handshakes are
+four-phase and their idle level is the reset level, so each side keeps its own
+reset under the rules of interface section 7.2.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 10 ns, ``scan_en`` and ``test_mode`` are 1 and every clock gate is open. Chains
@@ -922,12 +931,9 @@ it checks (``make slice-bad-cases`` and ``make top-bad-cases``, in the landing
 checks). The replacement order is checked in every set of the slice and in
 drawn sets of each slice at the top, and ECC in every bit and way.
 
-The top bench's ``reset_core`` run ends with a sweep of core resets over a
-counter snapshot exchange (``+copy_reset_sweep``), which fails on a fault of
-the design (``runs/counter_exchange_fault.rst``). The case stays on and its
-failures are on the pending list. The coverage and mutant checks need every
-run to pass, so for the top they run on a copy of the design description
-without the sweep (``make measure-fhc_top``, ``make mutants-fhc_top``).
+The top bench's ``reset_core`` run ends with a sweep of core resets over
+counter snapshot exchanges (``+copy_reset_sweep``), with the ring copy read in
+every ``ring_clk`` cycle and checked against interface section 7.1.
 
 The A1 changes are checked when the respin is built, by the same benches run
 on the A1 RTL with these cases added: the slice's ``lookup_ready`` falls at two
