@@ -176,9 +176,10 @@ For OK the response carries the handle data (section 5.1) and the effective uid
 and gid (section 6.2). For every other status the inode, export, extent, flags,
 uid and gid fields are 0.
 
-WRONGSEC is checked before ACCESS. A double-bit error in the way that holds the
-permission key gives ECC. A double-bit error in the other way makes that way
-count as invalid.
+WRONGSEC is checked before ACCESS. Both are checked only on a permission hit,
+and a permission miss answers PERM_MISS whatever the flavor. A double-bit error
+in the way that holds the permission key gives ECC. A double-bit error in the
+other way makes that way count as invalid.
 
 5 Fill port and handle cache
 ============================
@@ -188,7 +189,7 @@ count as invalid.
 
 The commands are listed in the following table. ``fill_key`` is the 64-bit
 fingerprint for handle commands, and the permission key in bits 31:0 for
-permission commands.
+permission commands (bits 63:32 ignored).
 
 ===== ========================= =====================================================================
 Code  Command                   Action
@@ -219,8 +220,8 @@ A command accepted on the fill port acts before every lookup of a request whose
 first beat is accepted after it. For requests accepted earlier, the order is
 free, and the outcomes that follow are both allowed:
 
-* HANDLE_FILL against a lookup of the same handle: the response is OK with the
-  filled data either way.
+* HANDLE_FILL against a lookup of the same handle: the response is OK, with the
+  filled data or with the data that the handle held before.
 * HANDLE_STALE: the lookup is answered STALE if it was parked, and otherwise hits
   or misses as the cache stands.
 * HANDLE_INVALIDATE, HANDLE_INVALIDATE_HOLD and HANDLE_FLUSH: the lookup hits the
@@ -493,8 +494,9 @@ permission cache. None of the four runs lost a cycle to them.
 The permission key is ``{export index, client ID}``, with the export index in
 bits 31:16. The set is ``key[7:0] XOR key[23:16]``. A PERM_FILL writes the way
 that holds the key, else an invalid way (way 0 first), else the way that the
-set's victim bit names; each replacing fill flips that bit. The entry in
-``fill_data`` is laid out as in the following table.
+set's victim bit names. A fill that takes the victim way flips that bit, and the
+core reset sets every victim bit to 0. The entry in ``fill_data`` is laid out as
+in the following table.
 
 ============= ======= =============================================================
 Field         Bits    Meaning
@@ -535,8 +537,11 @@ key, unless a notice for that key is already outstanding. The block keeps a
 table of four outstanding keys; PERM_FILL or PERM_INVALIDATE of a key clears its
 row. A miss whose key is not in the table and finds it full sends no notice, and
 the drop is counted (section 7). A notice that finds the notice queue (8
-entries) full is dropped and counted too. A notice already queued is still
-sent after its row is cleared. A permission miss never holds up responses.
+entries) full is dropped and counted too. Its key takes no row, and the next
+miss of that key can send a notice again. A notice already queued is still sent
+after its row is cleared. With ``miss_ready`` low, up to eight permission notices
+can wait in the queue behind the one ready at source 4 and the one in the port
+register (section 6.4). A permission miss never holds up responses.
 
 6.4 Order of miss notices
 -------------------------
@@ -544,8 +549,9 @@ sent after its row is cleared. A permission miss never holds up responses.
 Handle and permission miss notices share the miss port. The block keeps one
 notice ready for each of five sources: slices 0 to 3 and, as source 4, the
 permission cache. The source of a notice shows at the port as ``miss_key[1:0]``
-for a handle miss and is 4 for a permission miss (``miss_kind`` 1). The port
-register takes a new notice only once the one it holds has been accepted.
+for a handle miss and is 4 for a permission miss (``miss_kind`` 1). For a
+permission notice ``miss_key[63:32]`` is 0. The port register takes a new
+notice only once the one it holds has been accepted.
 
 Sources are served round-robin. After a notice of source ``s``, the next notice
 comes from the first source after ``s`` that has a notice ready, counting up
@@ -563,8 +569,8 @@ the following round.
 A write takes effect in the cycle in which ``ring_valid`` and ``ring_write``
 are high. A read with ``ring_valid`` high and ``ring_write`` low returns its data
 on ``ring_rdata`` with ``ring_rvalid`` high in the next ``ring_clk`` cycle.
-Unused addresses read 0 and ignore writes. The registers are listed in the
-following table.
+Unused addresses read 0 and ignore writes, and bits that the table does not name
+read 0. The registers are listed in the following table.
 
 ======= =============== ====== ============================================================
 Address Name            Access Contents
@@ -600,10 +606,10 @@ edge that lies more than 3 and less than 8 ``ring_clk`` cycles before the
 ``ring_clk`` edge that takes the read, and a later read never returns older
 counts than an earlier one.
 
-While ``rst_n`` is asserted no snapshot is taken, and reads return the last
-snapshot from before the reset. The first snapshot after the reset, with every
-count 0, is returned by reads taken more than 3 and less than 8 ``ring_clk``
-cycles after ``rst_n`` rises.
+While ``rst_n`` is asserted no snapshot is taken. Reads taken up to 3
+``ring_clk`` cycles after ``rst_n`` rises return counts from before the reset,
+reads taken 8 or more cycles after it return counts from after it, and reads in
+between return either.
 
 7.2 Key transfer
 ----------------
@@ -623,13 +629,15 @@ is already high is ignored until it has been seen low.
 --------------
 
 When a committed key reaches a core that is already serving, the core stops
-accepting requests, waits until every accepted request is answered, clears every
-tag of every slice as HANDLE_FLUSH does, loads the new key and acknowledges.
-A request counts as answered once its response has been taken at the west
-port. The clear starts after the whole block, the west port's output register
-included, has been idle for four cycles in a row. ``req_ready`` therefore stays
-low while any of those responses waits for ``rsp_ready``, and rises no earlier
-than six cycles after the last of them is taken.
+accepting requests, waits until every accepted request is answered, starts a
+clear of every tag of every slice as HANDLE_FLUSH does, loads the new key and
+acknowledges. Lookups and handle commands that follow wait at the slices until
+the clear ends. A request counts as answered once its response has been taken at
+the west port. The clear starts after the whole block, the west port's output
+register included, has been idle for four cycles in a row. ``req_ready``
+therefore stays low while any of those responses waits for ``rsp_ready``, and
+rises no earlier than six cycles after the last of them is taken. A command
+accepted while STATUS bit 1 is set may act before or after the clear.
 Firmware must keep answering miss notices of the old key until STATUS bit 1
 falls. Permission entries are kept.
 
@@ -661,8 +669,8 @@ ignored (a read in them returns no ``ring_rvalid``); an access in the third
 cycle is handled normally.
 
 A core without a key takes the committed key at once, with no drain or flush.
-If a ring reset ends a key change that has started, the core finishes its flush
-and keeps its old key.
+A ring reset asserted while STATUS bit 1 is set leaves the core with its old key
+or, if the core has already loaded the new one, with the new key.
 
 9 Slice ports (``fhc_slice``)
 =============================
