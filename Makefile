@@ -126,6 +126,23 @@ test: ci
 top-bad-cases:
 	$(MAKE) -f tb/top/bad_cases.mk top-bad-cases BUILD=$(BUILD)
 
+# Fine reset sweeps over the key handshakes, a run that the design
+# description does not list, in the simulator at both revisions
+KEY_SWEEP_RUN := +test=reset_handshake +seed=9 +key_reset_sweep
+KEY_SWEEP_LOGS := $(BUILD)/key_sweep
+
+.PHONY: key-sweep-fhc_top
+ci: key-sweep-fhc_top
+key-sweep-fhc_top: a1-tree
+	@mkdir -p $(KEY_SWEEP_LOGS)
+	$(call run_sim,tb/top/fhc_top_tb.f,fhc_top_tb,1,$(KEY_SWEEP_RUN),$(KEY_SWEEP_LOGS)/a0.log) || \
+	    { tail -5 $(KEY_SWEEP_LOGS)/a0.log; exit 1; }
+	grep -q "^BENCH PASS" $(KEY_SWEEP_LOGS)/a0.log
+	cd $(A1_TREE) && $(call run_sim,tb/top/fhc_top_tb.f,fhc_top_tb,1,$(KEY_SWEEP_RUN) +a1,$(CURDIR)/$(KEY_SWEEP_LOGS)/a1.log) || \
+	    { tail -5 $(CURDIR)/$(KEY_SWEEP_LOGS)/a1.log; exit 1; }
+	grep -q "^BENCH PASS" $(KEY_SWEEP_LOGS)/a1.log
+	@echo "key-sweep-fhc_top: the key handshake sweeps pass at A0 and A1"
+
 # Checks of the slice bench, each seen to fail on a copy of the RTL with its
 # fault. The A1 cases patch a copy of the A1 tree.
 .PHONY: slice-bad-cases
