@@ -208,10 +208,11 @@ buffers alone hold 5,400 flops. The slice lies well within its ceiling of 52,000
 ceiling of 36,000 cells and stays within the 1.5 times that the sign-off size
 check allows a synthesized netlist. Three recovery changes of release 1.2
 (section 5.7) bring the top from 47,331 to 42,695 synthesized cells, and
-42,609 against the release's slice views, so its planned size is corrected
-to about 43,000. What remains above the ceiling is
+42,609 against release 1.2's slice views, so its planned size is corrected
+to about 43,000. The counter exchange's reset synchroniser of release 1.3
+leaves 42,551. What remains above the ceiling is
 mostly the four hash lanes (about 20,000 cells with their 8,244 registers of
-handle buffer, state and result slots, which the lookup rate needs). The whole block synthesizes to 121,233
+handle buffer, state and result slots, which the lookup rate needs). The whole block synthesizes to 121,175
 cells (release 1.1: 128,851). Its estimate of about 122,000 is of placed cells, which section 5.4
 compares with the final layouts.
 
@@ -258,29 +259,30 @@ table.
 Level           Instances Synthesized  Placed   Taps    Placed, all  Release 1.1
 =============== ========= ============ ======== ======= ============ ============
 ``fhc_slice``   4         19,656       24,735   2,492   98,940       101,852
-``fhc_top``     1         42,609       58,898   2,969   58,898       66,445
-Block                     121,233               12,937  157,838      168,297
+``fhc_top``     1         42,551       57,909   2,969   57,909       66,445
+Block                     121,175               12,937  156,849      168,297
 =============== ========= ============ ======== ======= ============ ============
 
-Release 1.2's block places 157,838 cells, 129% of the estimate of 122,000
-(release 1.1: 168,297, 138%). Synthesis alone is now 0.6% under the
-estimate, and layout adds 36,605 cells, of which hold repair adds 9,865 and
-setup, slew and load repair 18,039. The figures are those of the layouts of
-``runs/area_recovery_3.rst``, section 5. The origin of each level's placed cells is
-given in the following table. Repair names its cells by kind, and the cells
-kept from synthesis keep their names.
+The block places 156,849 cells, 129% of the estimate of 122,000 (release
+1.1: 168,297, 138%). Synthesis alone is 0.7% under the estimate, and layout
+adds 35,674 cells, of which hold repair adds 9,502 and setup, slew and load
+repair 17,467. The slice's figures are those of the layouts of
+``runs/area_recovery_3.rst``, section 5, and the top's those of its layout
+of release 1.3 (``runs/release_6.rst``). The origin of each level's placed
+cells is given in the following table. Repair names its cells by kind, and
+the cells kept from synthesis keep their names.
 
 =============================== ========= ========= ========= =========
 Origin                          Slice 1.1 Slice     Top 1.1   Top
 =============================== ========= ========= ========= =========
-Synthesis                       19,960    19,351    45,565    41,740
-Hold repair                     1,382     1,494     5,837     3,889
-Setup, slew and load repair     2,336     2,115     11,099    9,579
-Port buffers                    716       707       1,082     1,147
-Clock tree                      488       506       1,276     975
-Spares                          567       549       1,572     1,548
-Tie cells                       14        13        14        20
-Total                           25,463    24,735    66,445    58,898
+Synthesis                       19,960    19,351    45,565    41,754
+Hold repair                     1,382     1,494     5,837     3,526
+Setup, slew and load repair     2,336     2,115     11,099    9,007
+Port buffers                    716       707       1,082     1,148
+Clock tree                      488       506       1,276     940
+Spares                          567       549       1,572     1,512
+Tie cells                       14        13        14        22
+Total                           25,463    24,735    66,445    57,909
 =============================== ========= ========= ========= =========
 
 The top's repair cells and hold buffers are classed by the nets and units
@@ -330,27 +332,28 @@ padded ends that met the margin, 3,143 buffers at a margin of 6 ps against
 5.5 Registers and queues
 ------------------------
 
-The top's 17,944 synthesized registers are listed by unit in the following
+The top's 17,946 synthesized registers are listed by unit in the following
 table. The slice's 6,811 are 2,960 in the tracker, 1,818 in the result queue,
 779 in the PLRU state and 1,254 in the pipeline and ports.
 
-============================== =========
-Unit                           Registers
-============================== =========
-``u_lane0`` to ``u_lane3``     8,244
-``u_permission_cache``         2,742
-``u_response_queue``           1,860
-``u_dispatch``                 1,549
-``u_result_merge``             1,377
-``u_request_ingest``           563
-``u_fill_router``              558
-``u_ring_registers``           419
-``u_event_counters``           246
-Slice chain stages and flags   242
-``u_key_control``              142
-``u_core_reset_synchronizer``  2
-Total                          17,944
-============================== =========
+================================= =========
+Unit                              Registers
+================================= =========
+``u_lane0`` to ``u_lane3``        8,244
+``u_permission_cache``            2,742
+``u_response_queue``              1,860
+``u_dispatch``                    1,549
+``u_result_merge``                1,377
+``u_request_ingest``              563
+``u_fill_router``                 558
+``u_ring_registers``              419
+``u_event_counters``              246
+Slice chain stages and flags      242
+``u_key_control``                 142
+``u_core_reset_synchronizer``     2
+``u_exchange_reset_synchronizer`` 2
+Total                             17,946
+================================= =========
 
 A queue whose entry is freed ``L`` cycles after it is taken sustains one entry
 every ``I`` cycles with ``ceil(L / I)`` entries. The block must sustain
