@@ -936,7 +936,11 @@ drawn sets of each slice at the top, and ECC in every bit and way.
 
 The top bench's ``reset_core`` run ends with a sweep of core resets over
 counter snapshot exchanges (``+copy_reset_sweep``), with the ring copy read in
-every ``ring_clk`` cycle and checked against interface section 7.1.
+every ``ring_clk`` cycle and checked against interface section 7.1. Its
+``reset_handshake`` run can also step a core reset and a ring reset across
+each key handshake (``+key_reset_sweep``). That sweep is not in the
+description's list of runs, for its length, and runs in the simulator in the
+landing checks (``make key-sweep-fhc_top``).
 
 The A1 changes are checked when the respin is built, by the same benches run
 on the A1 RTL with these cases added: the slice's ``lookup_ready`` falls at two

@@ -85,3 +85,6 @@ release_4,fhc_top-a1,signoff,13.0,0.0,3.7,0,0,10898,42626,51.7,same run: A1 from
 release_5,fhc_slice,signoff,66.6,0.0,8.1,0,0,4312.4,19656,54.7,make signoff from a clean clone of 42f1cb2 (release 1.2 layouts byte for byte): SIGNOFF PASS (28); A1 SIGNOFF PASS (29)
 release_5,fhc_top,signoff,13.1,0.0,3.7,0,0,10898,42609,51.7,same run: SIGNOFF OPEN (25 passed; bench gatesim coverage mutants open on the counter exchange fault); recovery 81 worst 87 against 93
 release_5,fhc_top-a1,signoff,13.0,0.0,3.7,0,0,10898,42626,51.7,same run: SIGNOFF OPEN (26 passed; same four open); recovery 100 worst 112 against 118
+release_6,fhc_slice,signoff,66.6,0.0,8.1,0,0,4312.4,19656,54.7,make signoff from a clean clone of c5b010a (slice unchanged): SIGNOFF PASS (28); A1 SIGNOFF PASS (29)
+release_6,fhc_top,signoff,9.6,0.0,4.1,0,0,10830,42551,51.4,same run: top laid out again after the counter exchange fix; SIGNOFF PASS (29); placed 57909; hold buffers 3526; 299.77 mW; flat FF hold +4.2 ps
+release_6,fhc_top-a1,signoff,6.6,0.0,4.1,0,0,10830,42516,51.4,same run: A1 from 14 spare gates SIGNOFF PASS (30); recovery 100 worst 112 against 118; flat FF hold +4.2 ps
