@@ -66,6 +66,18 @@ bench, gate-level simulation, coverage and mutant checks ran ``reset_core``
 with its core-reset sweep, and no pending row but the top's synthesized cell
 count is left.
 
+The top's worst functional paths in its whole run, as
+``scripts/worst_paths.py`` lists them from the run's reports:
+
+.. code-block:: text
+
+   func   setup SS  fill_valid                                                          u_fill_router.key_q[52]$_DFFE_PP_            +9.6
+   func   setup SS  fill_valid                                                          u_fill_router.key_q[63]$_DFFE_PP_            +9.6
+   func   setup SS  u_lane2.state_r1[0]$_DFF_P_                                         u_lane2.state_p[27]$_DFF_P_                  +11.1
+   func   hold FF   u_lane0.g_word[1].stored_word[28]$_DFF_P_                           u_lane0.word_select[1]$_DFF_P_               +4.1
+   func   hold FF   u_dispatch.g_queue[2].u_queue.g_entry[1].fingerprint_q[31]$_DFF_P_  u_lane0.word_operand[20]$_DFF_P_             +4.7
+   func   hold FF   u_lane2.word_operand[11]$_DFF_P_                                    u_lane2.state_r3[15]$_DFF_P_                 +4.7
+
 3 Release bars
 ==============
 
